@@ -85,3 +85,9 @@ min = 4.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 13
+
+# Outline frozen at RTL freeze: 2,358.72 x 1,474.20 um (1.6:1, 52% utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 3477000
+max = 3477500
