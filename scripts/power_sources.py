@@ -4,10 +4,11 @@ The chip's TopMetal2 grid is not drawn in the block. The integration notes requi
 block with one VDD and one VSS strap, running east to west, in every 200 um of height. We take the
 worst case that this allows: a VDD strap at 50 um above the core's lower edge and then every 200 um,
 and a VSS strap 100 um above each. Every crossing with one of the block's TopMetal1 straps of the same
-net is a feed point. The points replace the [power] sources between the marker lines of the sign-off
-configuration:
+net is a feed point. The points replace the [power] sources between the marker lines of each sign-off
+configuration named, the base's and the ECO revision's, which share the grid:
 
-    openroad -python scripts/power_sources.py --db build/sat_engine/pdn.odb --write signoff/sat_engine.toml
+    openroad -python scripts/power_sources.py --db build/sat_engine/pdn.odb --write signoff/sat_engine.toml \
+        --write signoff/sat_engine_eco.toml
 """
 import argparse
 import os
@@ -26,7 +27,8 @@ def arguments():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--db", default="build/sat_engine/pdn.odb")
     parser.add_argument("--layer", default="TopMetal1")
-    parser.add_argument("--write", help="configuration whose generated block is replaced")
+    parser.add_argument("--write", action="append", default=[],
+                        help="configuration whose generated block is replaced; may be given more than once")
     return parser.parse_args()
 
 
@@ -81,16 +83,16 @@ def main():
     block_text = "\n".join(text) + "\n"
     print(f"power_sources: {len(entries['VDD'])} VDD and {len(entries['VSS'])} VSS feed points")
 
-    if args.write:
-        with open(args.write) as handle:
+    pattern = re.compile(re.escape(BEGIN) + r".*?" + re.escape(END) + r"\n", re.S)
+    for path in args.write:
+        with open(path) as handle:
             config = handle.read()
-        pattern = re.compile(re.escape(BEGIN) + r".*?" + re.escape(END) + r"\n", re.S)
         if not pattern.search(config):
-            fail(f"no generated block between the marker lines in {args.write}")
+            fail(f"no generated block between the marker lines in {path}")
         config = pattern.sub(lambda match: block_text, config)
-        with open(args.write, "w") as handle:
+        with open(path, "w") as handle:
             handle.write(config)
-    else:
+    if not args.write:
         print(block_text, end="")
 
 

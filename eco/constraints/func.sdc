@@ -1,0 +1,3 @@
+# Functional mode, qualification stepping
+source constraints/func.sdc
+source eco/constraints/qualification.sdc

@@ -1,0 +1,3 @@
+# Scan shift, qualification stepping
+source constraints/shift.sdc
+source eco/constraints/qualification.sdc
