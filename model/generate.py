@@ -98,6 +98,7 @@ class Case:
         self.rng = random.Random(SEED ^ zlib.crc32(name.encode()))
         self.model = m.SatModel(window_depth)
         self.commands = []
+        self.folded = []
 
     # raw commands
 
@@ -134,6 +135,25 @@ class Case:
 
     def end(self):
         self.emit(m.END)
+
+    def repeat(self, body, passes):
+        """BEAT and IDLE commands driven passes times, held once in both files."""
+        if not body or passes < 1 or any(command[0] not in (m.BEAT, m.IDLE) for command in body):
+            raise m.ModelError("%s: a repeated block needs BEAT and IDLE commands only" % self.name)
+        self.commands.append([m.REPEAT, len(body), passes, 0, 0])
+        self.commands.extend(list(command) for command in body)
+        starts = []
+        for _ in range(passes):
+            starts.append(len(self.model.expected))
+            for command in body:
+                self.model.step(list(command))
+        starts.append(len(self.model.expected))
+        expected = self.model.expected
+        first = expected[starts[0] : starts[1]]
+        for number in range(1, passes):
+            if expected[starts[number] : starts[number + 1]] != first:
+                raise m.ModelError("%s: pass %d of a repeated block differs from the first" % (self.name, number))
+        self.folded.append((starts[1], starts[-1]))
 
     # groups
 
@@ -1380,9 +1400,20 @@ def command_lines(case):
     return lines
 
 
+def held_words(case):
+    """Expected words as the file holds them, a repeated block's once."""
+    words = []
+    position = 0
+    for start, stop in case.folded:
+        words.extend(case.model.expected[position:start])
+        position = stop
+    words.extend(case.model.expected[position:])
+    return words
+
+
 def expected_lines(case):
     lines = [HEADER]
-    for word0, word1 in case.model.expected:
+    for word0, word1 in held_words(case):
         lines.append("%08x %08x" % (word0, word1))
     return lines
 

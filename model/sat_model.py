@@ -43,6 +43,7 @@ WAIT_READY = 0x09
 WORKLOAD = 0x0A
 DROP = 0x0B
 AXI_WRITE_READ = 0x0C
+REPEAT = 0x0D
 
 # marks in BEAT a1 and in result word0
 MARK_SOF = 8
@@ -90,6 +91,21 @@ SWEEP_RESULT_BITS = SET_VALID | (0xFF << LOW_COUNT_SHIFT)
 
 class ModelError(Exception):
     """The command stream leaves the behaviour the specification guarantees."""
+
+
+def unrolled(commands):
+    """The stream with every REPEAT block (a1 passes of the a0 commands after it) written out."""
+    index = 0
+    while index < len(commands):
+        command = commands[index]
+        if command[0] != REPEAT:
+            yield command
+            index += 1
+            continue
+        body = commands[index + 1 : index + 1 + command[1]]
+        for _ in range(command[2]):
+            yield from body
+        index += 1 + command[1]
 
 
 def bin_of(magnitude):
@@ -326,7 +342,7 @@ class SatModel:
     # ------------------------------------------------------------ commands
 
     def run(self, commands):
-        for command in commands:
+        for command in unrolled(commands):
             self.step(command)
         return self.expected
 

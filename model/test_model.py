@@ -380,6 +380,40 @@ class Commit(unittest.TestCase):
         self.assertEqual(len(case.model.jobs), jobs)
 
 
+class Repeat(unittest.TestCase):
+    def row(self, value, marks_first=m.MARK_SOL, marks_last=m.MARK_EOL):
+        beats = [[m.BEAT, value * 0x01010101, 0, 0, 0] for _ in range(4)]
+        beats[0][2] = marks_first
+        beats[-1][2] = marks_last
+        return beats
+
+    def case(self, pitch_y, passes):
+        case = generate.Case("unit", 64)
+        case.start({m.CTRL: 1, m.PITCH_X: 4 << 16, m.PITCH_Y: pitch_y})
+        for command in self.row(50, m.MARK_SOF | m.MARK_SOL):
+            case.emit(*command)
+        case.repeat(self.row(50), passes)
+        for command in self.row(50, m.MARK_SOL, m.MARK_EOL | m.MARK_EOF):
+            case.emit(*command)
+        case.gap()
+        case.end()
+        return case
+
+    def test_block_held_once(self):
+        case = self.case(0x100, 5)
+        count = len(case.model.expected)
+        self.assertEqual(case.folded, [(count - 20, count - 4)])
+        self.assertEqual(len(generate.held_words(case)), count - 16)
+        # the stream as written, unrolled by the model, gives every pass
+        fresh = m.SatModel(64)
+        self.assertEqual(fresh.run(case.commands), case.model.expected)
+
+    def test_passes_that_differ_rejected(self):
+        # at a y pitch of 2.0 the first row after row 0 has no y reference, the next has one
+        with self.assertRaisesRegex(m.ModelError, "differs from the first"):
+            self.case(0x200, 3)
+
+
 class Cases(unittest.TestCase):
     def test_regenerated_cases_match(self):
         # Seen to fail once by changing one expected word in tests/cases/d2d.exp.hex.

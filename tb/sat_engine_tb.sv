@@ -2,7 +2,8 @@
 
 // Self-checking top-level testbench of sat_engine, driven by the model's case files
 // (seen to fail on a missing case file, one flipped bit of an expected beat, results one
-// cycle late, bvalid dropped before bready and a read served ahead of its write)
+// cycle late, bvalid dropped before bready, a read served ahead of its write and one flipped
+// bit of an expected beat inside a repeated block)
 module sat_engine_tb;
 
   // case files
@@ -39,6 +40,7 @@ module sat_engine_tb;
   localparam logic [31:0] OP_WORKLOAD = 32'h0a;
   localparam logic [31:0] OP_DROP = 32'h0b;
   localparam logic [31:0] OP_AXI_WRITE_READ = 32'h0c;
+  localparam logic [31:0] OP_REPEAT = 32'h0d;
 
   // ports
   logic clk_core;
@@ -153,6 +155,13 @@ module sat_engine_tb;
   string test_name;
   int expected_beats;
   int command_pointer;
+
+  // A repeated block (BEAT and IDLE commands only) is held once in both files, and every
+  // pass is checked against the block's one set of expected beats.
+  int repeat_start;
+  int repeat_end;
+  int repeat_left;
+  int repeat_index;
 
   // result beats waiting for their result
   typedef struct {
@@ -333,6 +342,7 @@ module sat_engine_tb;
     bit reset_window;
     int beats;
     int pointer;
+    int block_end;
     logic [31:0] opcode;
 
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -372,6 +382,7 @@ module sat_engine_tb;
     reset_window = 1'b1;
     beats = 0;
     pointer = 0;
+    block_end = 0;
     forever begin
       if (pointer + 5 > COMMAND_WORDS) begin
         abort_run("command stream has no END");
@@ -379,7 +390,16 @@ module sat_engine_tb;
       end
       opcode = commands[pointer];
       if (opcode == OP_END) begin
+        if (pointer < block_end) begin
+          abort_run($sformatf("repeated block holds END at command %0d", pointer / 5));
+          return;
+        end
         break;
+      end
+      if (pointer < block_end && opcode != OP_BEAT && opcode != OP_IDLE) begin
+        abort_run($sformatf("command %0d in a repeated block has opcode 0x%08h", pointer / 5,
+                            opcode));
+        return;
       end
       case (opcode)
         OP_BEAT: begin
@@ -394,6 +414,13 @@ module sat_engine_tb;
         end
         OP_WAIT_READY: begin
           reset_window = 1'b0;
+        end
+        OP_REPEAT: begin
+          if (commands[pointer + 1] == 0 || commands[pointer + 2] == 0) begin
+            abort_run($sformatf("repeat at command %0d is empty", pointer / 5));
+            return;
+          end
+          block_end = pointer + 5 + 5 * commands[pointer + 1];
         end
         OP_IDLE, OP_AXI_WRITE, OP_AXI_READ, OP_AXI_SYNC, OP_D2D, OP_CTRL_RESET, OP_WORKLOAD,
         OP_DROP, OP_AXI_WRITE_READ: begin
@@ -599,6 +626,11 @@ module sat_engine_tb;
     beat = 1'b0;
     data = '0;
     marks = '0;
+    if (repeat_left > 0 && command_pointer == repeat_end) begin
+      command_pointer = repeat_start;
+      next_index = repeat_index;
+      repeat_left--;
+    end
     opcode = commands[command_pointer];
     a0 = commands[command_pointer + 1];
     a1 = commands[command_pointer + 2];
@@ -654,6 +686,12 @@ module sat_engine_tb;
       end
       OP_DROP: begin
         drop_pending();
+      end
+      OP_REPEAT: begin
+        repeat_start = command_pointer;
+        repeat_end = command_pointer + 5 * a0;
+        repeat_left = a1 - 1;
+        repeat_index = next_index;
       end
       default: begin
         abort_run($sformatf("command %0d has unknown opcode 0x%08h", command_pointer / 5 - 1,
@@ -1025,6 +1063,10 @@ module sat_engine_tb;
     d2d_word = '0;
     next_index = 0;
     command_pointer = 0;
+    repeat_start = 0;
+    repeat_end = 0;
+    repeat_left = 0;
+    repeat_index = 0;
     window_open = 1'b0;
     window_used = 1'b0;
     window_cycles = 0;
