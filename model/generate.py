@@ -578,7 +578,60 @@ def bins(case):
         case.gap(length=1100)
     if sorted(reported.values()) != list(range(m.BINS)):
         raise m.ModelError("bins: not every bin is reported")
+    long_frame(case)
     case.end()
+
+
+def long_frame(case, rows=1026, defects=64, step=90):
+    """A frame of full rows in segment 7 alone, whose percentile target passes 2^21."""
+    width = 2048
+    config = {m.PITCH_X: q16(4 * 256), m.PITCH_Y: 0x100, m.REGION_Y1: 4095, m.PCT + 4 * 7: 0xFFFF}
+    case.configure(config)
+    case.sync()
+    case.idle(120)
+
+    # cells at the x pitch repeat in every row, so only the planted defects differ
+    cells = [40, 120, 150, 80]
+    plain = [cells[x % 4] for x in range(width)]
+    marked = list(plain)
+    for index in range(defects):
+        x = 8 + 31 * index
+        marked[x] += step
+
+    def row_commands(row, first=False, last=False):
+        commands = []
+        for b in range(width // 4):
+            marks = m.MARK_SOL if b == 0 else 0
+            if b == 0 and first:
+                marks |= m.MARK_SOF
+            if b == width // 4 - 1:
+                marks |= m.MARK_EOL | (m.MARK_EOF if last else 0)
+            commands.append([m.BEAT, pack(row[4 * b : 4 * b + 4]), marks, 0, 0])
+        return commands
+
+    for command in row_commands(plain, first=True) + row_commands(marked):
+        case.emit(*command)
+    case.repeat(row_commands(plain), rows - 3)
+    for command in row_commands(plain, last=True):
+        case.emit(*command)
+
+    # Bit 21 of the target is set, and without it the search would end in bin 0.
+    histograms = case.last_frame()["histogram"]
+    target = (sum(histograms[7]) * 0xFFFF) >> 16
+    if not target >> 21 & 1 or histograms[7][0] < target - (1 << 21):
+        raise m.ModelError("bins: the long frame's target must need bit 21")
+    if m.percentile_bin(histograms[7], 0xFFFF) != m.bin_of(step) or any(sum(histograms[s]) for s in range(7)):
+        raise m.ModelError("bins: the long frame must report bin %d of segment 7 alone" % m.bin_of(step))
+    case.gap(length=1100)
+
+    # the next frame loads the threshold, and its defects sit below it
+    image = [list(plain[:128]) for _ in range(6)]
+    for y, x in ((2, 20), (3, 57), (4, 99), (5, 14)):
+        image[y][x] += step // 2
+    case.frame(image)
+    if case.last_frame()["thresholds"][7] != m.bin_edge(m.bin_of(step)):
+        raise m.ModelError("bins: the frame after the long frame must take its bin edge")
+    case.gap()
 
 
 def band_image(case, levels, width=128, height=12, noise=4, defects=0, defect_values=()):
