@@ -11,6 +11,7 @@ export TMPDIR := /tmp
 all: test
 
 -include flow/flow.mk
+-include eco/eco.mk
 
 # reference model and generated test cases
 model-test:

@@ -1,0 +1,522 @@
+# ECO round on a routed database: slew and hold repair under the qualification stepping's constraints
+source flow/setup.tcl
+source flow/metrics.tcl
+
+set round $::env(ECO_ROUND)
+set start $::env(ECO_START)
+set output $::env(ECO_OUTPUT)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set stage eco_$round
+
+set ::clock_tree_built 1
+read_db $start.odb
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use $::env(PLACE_DONT_USE)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc cell_key {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
+proc is_filler {inst} {
+  expr {[[$inst getMaster] getType] eq "CORE_SPACER"}
+}
+
+# Instances of the base revision, the reference for the change budget
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $::env(ECO_BASE)/final.odb
+set base_cells [dict create]
+foreach inst [[[$base_db getChip] getBlock] getInsts] {
+  if {![is_filler $inst]} {
+    dict set base_cells [$inst getName] [cell_key $inst]
+  }
+}
+odb::dbDatabase_destroy $base_db
+set budget [expr {int(floor($::env(ECO_BUDGET_PCT) / 100.0 * [dict size $base_cells]))}]
+
+# Changes against the base, fill aside. A cell that is resized and moved counts twice, as sign-off's
+# formula goal counts it.
+proc report_changes {step} {
+  set added 0
+  set resized 0
+  set moved 0
+  set present [dict create]
+  foreach inst [$::block getInsts] {
+    if {[is_filler $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    dict set present $name 1
+    if {![dict exists $::base_cells $name]} {
+      incr added
+      continue
+    }
+    set before [dict get $::base_cells $name]
+    set after [cell_key $inst]
+    if {[lindex $before 0] ne [lindex $after 0]} {
+      incr resized
+    }
+    if {[lrange $before 1 end] ne [lrange $after 1 end]} {
+      incr moved
+    }
+  }
+  set removed 0
+  foreach name [dict keys $::base_cells] {
+    if {![dict exists $present $name]} {
+      incr removed
+    }
+  }
+  set changed [expr {$added + $removed + $resized + $moved}]
+  puts [format "eco: round %d, %s: %d added, %d resized, %d moved, %d removed; %d of %d base instances (%.2f%%, budget %d)" \
+    $::round $step $added $resized $moved $removed $changed [dict size $::base_cells] \
+    [expr {100.0 * $changed / [dict size $::base_cells]}] $::budget]
+  return $changed
+}
+
+proc report_timing_state {step} {
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set fanout [sta::max_fanout_violation_count]
+  set figures {}
+  foreach corner {slow fast} {
+    # A path object lives only until the next search, so each is read at once
+    set setup [get_property [lindex [find_timing_paths -path_delay max -corner $corner -sort_by_slack] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -path_delay min -corner $corner -sort_by_slack] 0] slack]
+    lappend figures [format "%s setup %+.3f hold %+.3f" $corner $setup $hold]
+  }
+  set hold_ends [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+  set setup_ends [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+  puts "eco: round $::round, $step: [join $figures {, }] ns; $setup_ends setup and $hold_ends hold endpoints under 0;\
+    slew $slew, capacitance $capacitance, fanout $fanout pins over"
+  return [expr {$setup_ends + $hold_ends + $slew + $capacitance}]
+}
+
+# An ECO's detailed route can stop on a pin of an untouched net that lost its access point (DRT-1231), or
+# on a net that its checker finds open (DRT-0206), such as a clock trunk that the start already has open.
+# Those nets' wires go as well, and the route runs again. The checker names its nets on standard output
+# alone, so they are read from the session's log.
+proc route_details {name} {
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set log $::reports/${name}_$attempt.log
+    set session_start [file size $::env(ECO_LOG)]
+    set command [list detailed_route -output_drc $::reports/${name}_drc.rpt -output_maze $::results/${name}_maze.log \
+      -drc_report_iter_step 5 -verbose 1]
+    set nets {}
+    if {![catch {tee -file $log $command} message]} {
+      # Markers left at the end (shorts over a line-buffer macro, in one run) send their signal nets
+      # round again, in another order
+      set handle [open $::reports/${name}_drc.rpt]
+      set text [read $handle]
+      close $handle
+      foreach net_name [lsort -unique [regexp -all -inline {net:\S+} $text]] {
+        set net [$::block findNet [string range $net_name 4 end]]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          lappend nets $net
+        }
+      }
+      set markers [regexp -all {violation type} $text]
+      puts "eco: $name, $markers router markers after attempt $attempt"
+      if {!$markers || ![llength $nets] || $attempt == 3} {
+        return
+      }
+      set message "$markers markers"
+    } elseif {[string match *DRT-1231* $message]} {
+      set handle [open $log]
+      set text [read $handle]
+      close $handle
+      foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        set slash [string last / $pin_name]
+        set inst [$::block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        if {$inst ne "NULL"} {
+          lappend nets [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+        }
+      }
+    } elseif {[string match *DRT-0206* $message]} {
+      set handle [open $::env(ECO_LOG)]
+      seek $handle $session_start
+      set text [read $handle]
+      close $handle
+      foreach {match net_name} [regexp -all -inline {checkConnectivity break, net (\S+)} $text] {
+        lappend nets [$::block findNet $net_name]
+      }
+    }
+    if {![llength $nets]} {
+      error $message
+    }
+    foreach net $nets {
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        puts "eco: $message on [$net getName] ([$net getSigType]), its wires destroyed"
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  error "detailed route $name still stops after three attempts"
+}
+
+# Fill goes ahead of the parasitics: removing cells after them leaves the estimator inconsistent (EST-0104)
+remove_fillers
+
+# Timing on the start's extracted parasitics. The placement estimate comes first so that nets the repair
+# makes or changes are timed on their Steiner trees rather than without wire (EST-0027).
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner ${start}_$corner.spef
+}
+write_metrics ${stage}_initial
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $reports/${stage}_initial_drv.txt
+foreach corner {slow fast} {
+  report_checks -path_delay min -corner $corner -group_path_count 50 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap input_pins fanout} -digits 3 > $reports/${stage}_initial_hold_${corner}.txt
+}
+report_changes start
+set misses [report_timing_state start]
+
+if {$misses} {
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [cell_key $inst]
+  }
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    }
+  }
+
+  # The clock tree is frozen. Its nets and their drivers are held through the repair, and the masters of
+  # every clocked cell go out of use, so that no register is resized and moves its clock pin off a wire that
+  # is not routed again.
+  set clock_nets [dict create]
+  set clock_drivers {}
+  set clocked_masters [dict create]
+  foreach net [$block getNets] {
+    set clocked [expr {[$net getSigType] eq "CLOCK"}]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clocked 1
+        dict set clocked_masters [[[$iterm getInst] getMaster] getName] 1
+      }
+    }
+    if {$clocked} {
+      dict set clock_nets [$net getName] 1
+      $net setDoNotTouch 1
+    }
+  }
+  set_dont_use [dict keys $clocked_masters]
+
+  # Clock gates are held by their masters alone: a gate held whole stops design repair on its enable's
+  # net (RSZ-3006)
+  dict for {name value} $clock_nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![dict exists $clocked_masters [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        lappend clock_drivers $inst
+      }
+    }
+  }
+  puts "eco: [dict size $clock_nets] clock nets and [llength $clock_drivers] drivers held;\
+    [join [dict keys $clocked_masters]] out of use"
+
+  global_route -start_incremental
+
+  # Slew and capacitance first. Nets over the fanout limit only by their antenna diodes are held, as in the
+  # post-route stage: sign-off counts no diode as fanout.
+  set held {}
+  foreach net [$block getNets] {
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+          incr diodes
+        }
+      }
+    }
+    if {$diodes && $loads > 8 && $loads - $diodes <= 8 && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+
+  # Design repair passes over a few nets that its own estimate finds within the limit, while the extracted
+  # wire (around a line-buffer macro, say) stays over it. Each gets a buffer beside its driver.
+  report_check_types -max_slew -violators -digits 3 > $reports/${stage}_design_repair_drv.txt
+  set handle [open $reports/${stage}_design_repair_drv.txt]
+  set slow_nets [dict create]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line match pin_name]} {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+      if {$net ne "" && ![dict exists $clock_nets [get_full_name $net]]} {
+        dict set slow_nets [get_full_name $net] 1
+      }
+    }
+  }
+  close $handle
+  foreach net_name [dict keys $slow_nets] {
+    set net [get_nets $net_name]
+    set driver [sta::sta_to_db_pin [lindex [get_pins -of_objects $net -filter "direction == output"] 0]]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set box [$driver getBBox]
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net $net \
+      -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+      -buffer_name slew_eco${round}_ -net_name slew_eco${round}_net
+  }
+  puts "eco: round $round, [dict size $slow_nets] nets over the slew limit after design repair buffered at their drivers"
+  report_changes "design repair"
+  report_timing_state "design repair"
+
+  # Setup is repaired only where the start misses it, since every fix counts against the budget
+  if {[get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack] < 0} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+    report_changes "setup repair"
+    report_timing_state "setup repair"
+  }
+
+  # Hold: most new misses are the 20 ps step of the uncertainty, so each failing endpoint first gets a cell
+  # of its own, right at its pin, on a branch that delays no other load. The cell grows from buf_1 (about
+  # 60 ps at the fast corner, half the area of the smallest delay cell) through the delay cells while the
+  # endpoint still fails hold, and shrinks again, or goes, where it costs setup.
+  set ladder $::env(ECO_HOLD_CELLS)
+  set hold_count 0
+  set branch [dict create]
+  set setup_bound [dict create]
+  for {set pass 1} {$pass <= $::env(ECO_HOLD_PASSES)} {incr pass} {
+    set grown 0
+    set inserted 0
+    set failing [lmap path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 \
+                              -endpoint_path_count 1] {get_full_name [get_property $path endpoint]}]
+    foreach pin_name [lsort -unique $failing] {
+      if {[dict exists $setup_bound $pin_name]} {
+        continue
+      }
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [dict exists $clock_nets [[$iterm getNet] getName]]} {
+        continue
+      }
+      if {[dict exists $branch $pin_name]} {
+        set cell [$block findInst [dict get $branch $pin_name]]
+        set rung [lsearch $ladder [[$cell getMaster] getName]]
+        if {$rung + 1 < [llength $ladder]} {
+          $cell swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$rung + 1}]]]
+          incr grown
+        }
+        continue
+      }
+      set box [$iterm getBBox]
+      # insert_buffer appends a number to the names given
+      set name hold_eco${round}_[incr hold_count]_
+      set cell [insert_buffer -buffer_cell [lindex $ladder 0] -load_pins $pin \
+        -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}net]
+      dict set branch $pin_name [get_full_name $cell]
+      incr inserted
+    }
+
+    # Setup at the slow corner keeps the last word
+    set shrunk 0
+    dict for {pin_name name} $branch {
+      set pin [get_pins $pin_name]
+      if {[get_property $pin slack_max] >= $setup_margin} {
+        continue
+      }
+      set cell [$block findInst $name]
+      set rung [lsearch $ladder [[$cell getMaster] getName]]
+      dict set setup_bound $pin_name 1
+      incr shrunk
+      if {$rung > 0} {
+        $cell swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$rung - 1}]]]
+        continue
+      }
+      set input [[$cell findITerm A] getNet]
+      set iterm [sta::sta_to_db_pin $pin]
+      set branch_net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $input
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $branch_net
+      dict unset branch $pin_name
+    }
+    puts "eco: round $round, hold pass $pass: $inserted cells inserted, $grown grown, $shrunk shrunk or removed for setup"
+    if {!$inserted && !$grown} {
+      break
+    }
+  }
+  report_changes "hold cells at the endpoints"
+  report_timing_state "hold cells at the endpoints"
+
+  # What the endpoint cells could not mend, for lack of setup room or on ports, goes to hold repair, which
+  # weighs setup along the whole path
+  set before_repair [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_repair [$inst getName] 1
+  }
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+  # Hold repair puts its cells beside the driver, where a weak cell drives the whole wire; each goes to the
+  # middle of its loads instead, as in the post-route stage
+  foreach inst [$block getInsts] {
+    if {[dict exists $before_repair [$inst getName]]} {
+      continue
+    }
+    set output_pin [$inst findITerm X]
+    if {$output_pin eq "NULL" || [$output_pin getNet] eq "NULL"} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[$output_pin getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        set sum_x [expr {$sum_x + [$box xCenter]}]
+        set sum_y [expr {$sum_y + [$box yCenter]}]
+        incr count
+      }
+    }
+    if {$count} {
+      set master [$inst getMaster]
+      $inst setLocation [expr {round($sum_x / $count - [$master getWidth] / 2.0)}] \
+        [expr {round($sum_y / $count - [$master getHeight] / 2.0)}]
+    }
+  }
+  report_changes "hold repair"
+  report_timing_state "hold repair"
+
+  foreach name [dict keys $clock_nets] {
+    [$block findNet $name] setDoNotTouch 0
+  }
+  foreach inst $clock_drivers {
+    $inst setDoNotTouch 0
+  }
+
+  # Only new and resized cells are legalized; the rest stay where they were routed
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+        [dict get $cells_before $name] eq [cell_key $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  report_changes legalization
+
+  # Wires of every net whose pins changed or moved are routed again; clock nets keep theirs
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $pins_before $name] ||
+      [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]}]
+    if {!$touched} {
+      foreach iterm [$net getITerms] {
+        set inst_name [[$iterm getInst] getName]
+        if {![dict exists $cells_before $inst_name] ||
+            [dict get $cells_before $inst_name] ne [cell_key [$iterm getInst]]} {
+          set touched 1
+          break
+        }
+      }
+    }
+    if {$touched && [dict exists $clock_nets $name]} {
+      puts "eco: clock net $name touched by the repair keeps its wires"
+      continue
+    }
+    if {$touched} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "eco: round $round, $rerouted nets to route again"
+  global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+
+  route_details ${stage}_route
+
+  # Diodes where the new wires break the ratio, each round with its own detailed route
+  for {set antenna_round 1} {$antenna_round <= $::env(ECO_ANTENNA_ROUNDS)} {incr antenna_round} {
+    set violations [check_antennas -report_file $reports/${stage}_antennas_$antenna_round.txt]
+    puts "eco: round $round, antenna round $antenna_round, $violations nets over the ratio"
+    if {$violations == 0} {
+      break
+    }
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+    check_placement -verbose
+    route_details ${stage}_antennas_$antenna_round
+  }
+  puts "eco: round $round, [check_antennas -report_file $reports/${stage}_antennas.txt] nets over the ratio at the end"
+}
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+
+# Signal nets with pins on two or more cells and no wire at all
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    puts "eco: net [$net getName] has no wires"
+    incr unrouted
+  }
+}
+puts "eco: round $round, $unrouted signal nets without wires"
+
+global_connect
+write_db $results/$output.odb
+write_def $results/$output.def
+write_verilog -remove_cells [concat $::env(FILL_CELLS) sg13g2_antennanp] $results/$output.v
+
+# Extracted parasitics, capacitance scaled up 12% at the slow corner and down 12% at the fast one as in the
+# base's final step
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/$output.spef
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set handle [open $results/$output.spef]
+  set text [read $handle]
+  close $handle
+  if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
+    error "$output.spef has no *C_UNIT 1 PF line to scale"
+  }
+  set handle [open $results/${output}_$corner.spef w]
+  puts -nonewline $handle $text
+  close $handle
+  read_spef -corner $corner $results/${output}_$corner.spef
+}
+write_metrics ${stage}_final
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $reports/${stage}_final_drv.txt
+foreach corner {slow fast} {
+  report_checks -path_delay min -corner $corner -group_path_count 50 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap input_pins fanout} -digits 3 > $reports/${stage}_final_hold_${corner}.txt
+}
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap input_pins fanout} -digits 3 > $reports/${stage}_final_setup_slow.txt
+report_timing_state extracted
+set changed [report_changes extracted]
+if {$changed > $budget} {
+  error "$changed changed instances exceed the budget of $budget"
+}
