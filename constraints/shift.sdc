@@ -1,8 +1,8 @@
 source constraints/clocks_shift.sdc
 
-# Scan shift: chains shifting, clock gates open and reset pins straight to the flops
+# Scan shift: clock gates open through the test enable and reset pins straight to the flops. scan_en
+# stays free, so that its buffer tree and the scan multiplexers are timed like any other shift input
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 source constraints/electrical.sdc
 source constraints/ports_shift.sdc
