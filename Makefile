@@ -12,6 +12,7 @@ all: test
 
 -include flow/flow.mk
 -include eco/eco.mk
+-include flow/revisions.mk
 
 # reference model and generated test cases
 model-test:

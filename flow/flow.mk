@@ -90,6 +90,7 @@ CTS_BUFFERS ?= sg13g2_buf_4 sg13g2_buf_8
 CTS_ROOT_BUFFER ?= sg13g2_buf_16
 BALANCE_BUFFER ?= sg13g2_buf_2
 BALANCE_TOLERANCE ?= 0.05
+CLOCK_DIODE_DISTANCE ?= 150
 SRAM_CLOCK_BUFFER ?= sg13g2_buf_4
 HOLD_MARGIN ?= 0.05
 HOLD_DELAY_CELL ?= sg13g2_dlygate4sd3_1
@@ -98,12 +99,15 @@ SRAM_HOLD_SETUP_ROOM ?= 1.0
 # Post-route repair on extracted parasitics
 POST_ROUTE_SETUP_MARGIN ?= 0.02
 POST_ROUTE_HOLD_MARGIN ?= 0.02
+POST_ROUTE_HOLD_CELL ?= sg13g2_dlygate4sd1_1
 POST_ROUTE_ANTENNA_ROUNDS ?= 5
 
 # Routing: nets above the clock leaves on Metal4 and Metal5; Metal2 and Metal3 kept clear for pin access.
 # Design repair at global routing and after it keeps slew and capacitance margins, in percent of the limits.
+# The SRAM outputs (64 fF limit) came out of extraction at the slow corner up to 1.43 times their global-route
+# estimate where the router detoured near the macro pins, so their margin must exceed 30%.
 SLEW_MARGIN ?= 20
-CAP_MARGIN ?= 20
+CAP_MARGIN ?= 35
 ANTENNA_MARGIN ?= 20
 CLOCK_ROUTING_LAYERS ?= Metal4-Metal5
 ROUTING_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
@@ -124,8 +128,8 @@ FLOW_VARIABLES = DESIGN RESULTS THREADS WINDOW_DEPTH PYTHON RTL_FILES FLOW_SDC P
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_FLOP PLACE_DENSITY GLOBAL_PLACE_ARGS PLACE_DONT_USE SETUP_MARGIN \
   PORT_BUFFER TREE_MIN_SINKS TRUNK_SPACING TRUNK_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
   CTS_BUFFERS CTS_ROOT_BUFFER BALANCE_BUFFER BALANCE_TOLERANCE SRAM_CLOCK_BUFFER HOLD_MARGIN HOLD_DELAY_CELL \
-  SRAM_HOLD_SETUP_ROOM CLOCK_ROUTING_LAYERS ROUTING_ADJUSTMENTS FILL_CELLS RCX_RULES FROZEN_OUTLINE \
-  SLEW_MARGIN CAP_MARGIN ANTENNA_MARGIN POST_ROUTE_SETUP_MARGIN POST_ROUTE_HOLD_MARGIN POST_ROUTE_ANTENNA_ROUNDS
+  SRAM_HOLD_SETUP_ROOM CLOCK_DIODE_DISTANCE CLOCK_ROUTING_LAYERS ROUTING_ADJUSTMENTS FILL_CELLS RCX_RULES FROZEN_OUTLINE \
+  SLEW_MARGIN CAP_MARGIN ANTENNA_MARGIN POST_ROUTE_SETUP_MARGIN POST_ROUTE_HOLD_MARGIN POST_ROUTE_HOLD_CELL POST_ROUTE_ANTENNA_ROUNDS
 FLOW_ENV = $(foreach v,$(FLOW_VARIABLES),$(v)='$($(v))') TMPDIR=/tmp
 STAMP = $(PYTHON) flow/stamp.py
 # $(call run,LOG,COMMAND): the command's output goes to its log, whose tail shows on a failure. A failed
@@ -135,7 +139,7 @@ run = @echo "flow: $(1)"; $(FLOW_ENV) timeout $(TIMEOUT) $(2) > $(RESULTS)/logs/
 OPENROAD_TCL = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON = $(OPENROAD) -no_splash -python -exit
 
-.PHONY: synth floorplan pdn global_place place scan cts global_route route post_route final gds views ci-flow check-floorplan \
+.PHONY: synth floorplan pdn global_place place scan cts global_route route post_route final gds ci-flow check-floorplan \
   clean-flow flow-force
 flow-force:
 
@@ -151,7 +155,6 @@ route: $(RESULTS)/routed.odb
 post_route: $(RESULTS)/post_route.odb
 final: $(RESULTS)/final.odb
 gds: $(RESULTS)/final.gds
-views: $(RESULTS)/views/views.done
 
 # Each stage reruns only when the digest of its inputs changes
 $(RESULTS)/synth.inputs: flow-force
@@ -222,10 +225,12 @@ $(RESULTS)/cts.inputs: $(RESULTS)/scan.odb flow-force
 	  flow/clock_balance.tcl flow/cts_repair.tcl $(SDC_FILES) $(KIT_VIEWS) --var TRUNK_SPACING=$(TRUNK_SPACING) --var TRUNK_BUFFER=$(TRUNK_BUFFER) \
 	  --var CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) --var CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
 	  --var CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE) --var "CTS_BUFFERS=$(CTS_BUFFERS)" --var CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) \
-	  --var BALANCE_BUFFER=$(BALANCE_BUFFER) --var BALANCE_TOLERANCE=$(BALANCE_TOLERANCE) --var HOLD_MARGIN=$(HOLD_MARGIN) \
+	  --var BALANCE_BUFFER=$(BALANCE_BUFFER) --var BALANCE_TOLERANCE=$(BALANCE_TOLERANCE) \
+	  --var CLOCK_DIODE_DISTANCE=$(CLOCK_DIODE_DISTANCE) --var HOLD_MARGIN=$(HOLD_MARGIN) \
 	  --var HOLD_DELAY_CELL=$(HOLD_DELAY_CELL) --var SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER) \
 	  --var SRAM_HOLD_SETUP_ROOM=$(SRAM_HOLD_SETUP_ROOM) \
-	  --var SETUP_MARGIN=$(SETUP_MARGIN) --var FLOW_SDC=$(FLOW_SDC) --var "PLACE_DONT_USE=$(PLACE_DONT_USE)"
+	  --var SETUP_MARGIN=$(SETUP_MARGIN) --var FLOW_SDC=$(FLOW_SDC) --var "PLACE_DONT_USE=$(PLACE_DONT_USE)" \
+	  --var CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS)
 
 $(RESULTS)/cts.odb: $(RESULTS)/cts.inputs
 	$(call run,cts,$(OPENROAD_TCL) flow/cts.tcl)
@@ -253,12 +258,13 @@ $(RESULTS)/routed.odb: $(RESULTS)/routed.inputs
 # Repair of slew, capacitance, setup and hold on the extracted routed database, then routing of the changed
 # nets and antenna diodes
 $(RESULTS)/post_route.inputs: $(RESULTS)/routed.odb flow-force
-	@$(STAMP) $@ $(RESULTS)/routed.odb flow/setup.tcl flow/metrics.tcl flow/extract.tcl flow/post_route.tcl \
+	@$(STAMP) $@ $(RESULTS)/routed.odb flow/setup.tcl flow/metrics.tcl flow/extract.tcl flow/post_route.tcl flow/clock_cells.tcl \
 	  $(SDC_FILES) $(KIT_VIEWS) $(RCX_RULES) --var CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) \
 	  --var "ROUTING_ADJUSTMENTS=$(ROUTING_ADJUSTMENTS)" --var "FILL_CELLS=$(FILL_CELLS)" --var FLOW_SDC=$(FLOW_SDC) \
 	  --var "PLACE_DONT_USE=$(PLACE_DONT_USE)" --var SLEW_MARGIN=$(SLEW_MARGIN) \
 	  --var CAP_MARGIN=$(CAP_MARGIN) --var POST_ROUTE_SETUP_MARGIN=$(POST_ROUTE_SETUP_MARGIN) \
 	  --var POST_ROUTE_HOLD_MARGIN=$(POST_ROUTE_HOLD_MARGIN) --var POST_ROUTE_ANTENNA_ROUNDS=$(POST_ROUTE_ANTENNA_ROUNDS) \
+	  --var POST_ROUTE_HOLD_CELL=$(POST_ROUTE_HOLD_CELL) --var SRAM_HOLD_SETUP_ROOM=$(SRAM_HOLD_SETUP_ROOM) \
 	  --var ANTENNA_MARGIN=$(ANTENNA_MARGIN)
 
 $(RESULTS)/post_route.odb: $(RESULTS)/post_route.inputs
@@ -274,66 +280,87 @@ $(RESULTS)/final.odb: $(RESULTS)/final.inputs
 	$(call run,final,$(OPENROAD_TCL) flow/final.tcl)
 	$(call run,routed_image,$(PYTHON_EXE) flow/layout_image.py $(RESULTS)/final.def runs/routed.png)
 
-$(RESULTS)/final.gds: $(RESULTS)/final.odb flow/stream_gds.py
+$(RESULTS)/final.gds: $(RESULTS)/final.odb flow/stream_gds.py scripts/render_gds.py
 	$(call run,stream_gds,$(PYTHON_EXE) flow/stream_gds.py --def $(RESULTS)/final.def --top $(DESIGN) \
 	  --tech $(KLAYOUT_TECH) --map $(LAYER_MAP) --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS) --gds $(SC_GDS) $(SRAM_GDS) \
 	  --out $@)
+	$(call run,layout_render,$(PYTHON_EXE) scripts/render_gds.py --gds $@ --top $(DESIGN) --out runs/layout.png \
+	  --title "$(DESIGN): final GDS of commit $$(git rev-parse --short HEAD)")
 
-# Hand-off views: abstract, timing models and parasitics per corner, netlist and constraints
-VIEWS = $(RESULTS)/views
-$(RESULTS)/views/views.done: $(RESULTS)/final.gds flow/views.tcl $(SDC_FILES)
-	@mkdir -p $(VIEWS)/constraints
-	$(call run,views_slow,env VIEW_CORNER=slow VIEW_LIBS="$(LIB_SLOW) $(SRAM_LIBS_SLOW)" \
-	  $(OPENROAD_TCL) flow/views.tcl)
-	$(call run,views_fast,env VIEW_CORNER=fast VIEW_LIBS="$(LIB_FAST) $(SRAM_LIBS_FAST)" \
-	  $(OPENROAD_TCL) flow/views.tcl)
-	@cp $(RESULTS)/final.v $(VIEWS)/$(DESIGN).v
-	@cp $(RESULTS)/final.gds $(VIEWS)/$(DESIGN).gds
-	@for corner in slow fast; do cp $(RESULTS)/final_$$corner.spef $(VIEWS)/$(DESIGN)_$$corner.spef; done
-	@cp $(SDC_FILES) $(VIEWS)/constraints/
-	@touch $@
-	@ls $(VIEWS)
+# Hand-off views of a revision: abstract, timing models per corner from the constraints without the driving
+# cell, parasitics per corner, netlist, GDS and the constraints of each mode.
+# $(call revision_views,RESULTS,DESIGN NAME,FUNC SDC,SDC FILES)
+define revision_views
+$(1)/views/views.done: $(1)/final.gds flow/views.tcl $(4)
+	@mkdir -p $(1)/views/constraints $(1)/logs
+	@echo "flow: views of $(1)"
+	@for corner in slow fast; do \
+	  if [ $$$$corner = slow ]; then libs="$$(LIB_SLOW) $$(SRAM_LIBS_SLOW)"; else libs="$$(LIB_FAST) $$(SRAM_LIBS_FAST)"; fi; \
+	  env VIEW_RESULTS=$(1) VIEW_NAME=$(2) VIEW_SDC=$(3) VIEW_CORNER=$$$$corner VIEW_LIBS="$$$$libs" TMPDIR=/tmp \
+	    timeout $$(TIMEOUT) $$(OPENROAD_TCL) flow/views.tcl > $(1)/logs/views_$$$$corner.log 2>&1 \
+	    || { tail -25 $(1)/logs/views_$$$$corner.log; echo "flow: views of $(1) failed"; exit 1; }; \
+	done
+	@cp $(1)/final.v $(1)/views/$(2).v
+	@cp $(1)/final.gds $(1)/views/$(2).gds
+	@for corner in slow fast; do cp $(1)/final_$$$$corner.spef $(1)/views/$(2)_$$$$corner.spef; done
+	@cp --parents $(4) $(1)/views/constraints/
+	@touch $$@
+endef
+$(eval $(call revision_views,$(RESULTS),$(DESIGN),constraints/func.sdc,$(SDC_FILES)))
+views: $(RESULTS)/views/views.done
 
-# Sign-off from a clean checkout: the flow to GDS and the views, the sign-off command, then the project's
-# own checks, each with a line in own_checks.txt; every check runs before the target fails
+# Sign-off of a revision from a clean checkout: the sign-off command, then the project's own checks, each with
+# a line in own_checks.txt. Every check runs; the revision's status file holds 0 only if all passed.
+# $(call revision_signoff,CONFIG,RESULTS,SIGNOFF OUT,FUNC SDC,THREADS)
 OWN_CHECKS = scan_shift_sim four_state_sim check_floorplan clock_report hold_share reset_clear_timing
-OWN_CHECKS_FILE = $(RESULTS)/reports/own_checks.txt
-check_command_scan_shift_sim = $(PYTHON) scripts/scan_shift_sim.py --netlist $(RESULTS)/scan.v \
-  --chains $(RESULTS)/reports/scan_chains.json --work $(RESULTS)/scan_shift --threads $(THREADS)
-check_command_four_state_sim = $(PYTHON) scripts/four_state_sim.py --netlist $(RESULTS)/synth.v --work $(RESULTS)/four_state
-check_command_check_floorplan = env CHECK_FLOORPLAN_ODB=$(RESULTS)/final.odb $(OPENROAD_PYTHON) scripts/check_floorplan.py
-check_command_clock_report = $(OPENROAD_PYTHON) scripts/clock_report.py --db $(RESULTS)/final.odb \
-  --spef $(RESULTS)/final_slow.spef --report $(RESULTS)/reports/clock_report.txt
-check_command_hold_share = $(OPENROAD_PYTHON) scripts/hold_share.py --db $(RESULTS)/final.odb
-check_command_reset_clear_timing = $(OPENROAD_PYTHON) scripts/reset_clear_timing.py --db $(RESULTS)/final.odb \
-  --spef $(RESULTS)/final_{corner}.spef --report $(RESULTS)/reports/reset_clear_timing.txt
-# --record renews runs/signoff.csv, for the run of record
+SIGNOFF_JOBS ?= 6
+# --record renews the revision's rows of runs/signoff.csv, for the run of record
 SIGNOFF_ARGS ?=
-
-signoff: $(RESULTS)/views/views.done
-	@status=0; \
-	echo "flow: signoff run $(SIGNOFF_CONFIG)"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/full > $(RESULTS)/logs/signoff.log 2>&1 || status=1; \
-	tail -5 $(RESULTS)/logs/signoff.log; \
-	: > $(OWN_CHECKS_FILE); \
+define revision_signoff
+	@status=0; results=$(2); \
+	echo "flow: signoff run $(1)"; \
+	signoff run $(1) -j $(5) $(SIGNOFF_ARGS) --out $(3) > $$results/logs/signoff.log 2>&1 || status=1; \
+	tail -3 $$results/logs/signoff.log; \
+	: > $$results/reports/own_checks.txt; \
 	for check in $(OWN_CHECKS); do \
-	  echo "flow: $$check"; \
 	  case $$check in \
-	    scan_shift_sim) command="$(check_command_scan_shift_sim)";; \
-	    four_state_sim) command="$(check_command_four_state_sim)";; \
-	    check_floorplan) command="$(check_command_check_floorplan)";; \
-	    clock_report) command="$(check_command_clock_report)";; \
-	    hold_share) command="$(check_command_hold_share)";; \
-	    reset_clear_timing) command="$(check_command_reset_clear_timing)";; \
+	    scan_shift_sim) command="$(PYTHON) scripts/scan_shift_sim.py --netlist $$results/final.v \
+	      --chains $(RESULTS)/reports/scan_chains.json --work $$results/scan_shift --threads $(5)";; \
+	    four_state_sim) command="$(PYTHON) scripts/four_state_sim.py --netlist $(RESULTS)/synth.v \
+	      --work $$results/four_state";; \
+	    check_floorplan) command="env CHECK_FLOORPLAN_ODB=$$results/final.odb $(OPENROAD_PYTHON) scripts/check_floorplan.py";; \
+	    clock_report) command="$(OPENROAD_PYTHON) scripts/clock_report.py --db $$results/final.odb --sdc $(4) \
+	      --spef $$results/final_slow.spef --report $$results/reports/clock_report.txt";; \
+	    hold_share) command="$(OPENROAD_PYTHON) scripts/hold_share.py --db $$results/final.odb";; \
+	    reset_clear_timing) command="$(OPENROAD_PYTHON) scripts/reset_clear_timing.py --db $$results/final.odb \
+	      --sdc $(4) --spef $$results/final_{corner}.spef --report $$results/reports/reset_clear_timing.txt";; \
 	  esac; \
-	  if $(FLOW_ENV) timeout $(TIMEOUT) $$command > $(RESULTS)/logs/$$check.log 2>&1; then \
-	    echo "PASS $$check" >> $(OWN_CHECKS_FILE); \
+	  echo "flow: $$check on $$results"; \
+	  if $(FLOW_ENV) timeout $(TIMEOUT) $$command > $$results/logs/$$check.log 2>&1; then \
+	    echo "PASS $$check" >> $$results/reports/own_checks.txt; \
 	  else \
-	    echo "FAIL $$check (see $(RESULTS)/logs/$$check.log)" >> $(OWN_CHECKS_FILE); status=1; \
+	    echo "FAIL $$check (see $$results/logs/$$check.log)" >> $$results/reports/own_checks.txt; status=1; \
 	  fi; \
 	done; \
-	cat $(OWN_CHECKS_FILE); \
-	exit $$status
+	cat $$results/reports/own_checks.txt; \
+	echo $$status > $$results/signoff.status
+endef
+
+.PHONY: signoff signoff-base signoff-eco handoff
+signoff-base: $(RESULTS)/views/views.done
+	$(call revision_signoff,$(SIGNOFF_CONFIG),$(RESULTS),build/signoff/full,constraints/func.sdc,$(SIGNOFF_JOBS))
+
+# Both revisions: the ECO revision is built from the base's final database while the base is signed off.
+# The four-state simulation runs on the synthesized netlist for both, since the ECO leaves the logic as it is
+# (its equivalence proof is part of its sign-off).
+signoff:
+	@rm -f $(RESULTS)/signoff.status $(ECO_RESULTS)/signoff.status
+	@$(MAKE) --no-print-directory -j2 signoff-base signoff-eco
+	@$(MAKE) --no-print-directory handoff
+	@for results in $(RESULTS) $(ECO_RESULTS); do \
+	  if [ "$$(cat $$results/signoff.status 2>/dev/null)" != 0 ]; then \
+	    echo "flow: sign-off of $$results is not clean"; failed=1; fi; \
+	done; exit $${failed:-0}
 
 clean-flow:
 	rm -rf $(RESULTS)
