@@ -187,6 +187,35 @@ for {set round 1} {$round <= 6} {incr round} {
   }
 }
 puts $report "$balance_count balance buffers ($::env(BALANCE_BUFFER))"
+
+# Antenna diodes on the long clock wires, beside every input more than CLOCK_DIODE_DISTANCE from its driver.
+# The post-route stage otherwise puts diodes on clock nets and routes them again: clk_ctrl_trunk_1_net broke
+# the ratio on Metal4 (286) once routed, which the global-route estimate had passed.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_distance [expr {$::env(CLOCK_DIODE_DISTANCE) * $dbu}]
+set diodes 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  if {$driver eq "NULL"} {
+    set driver_box [[lindex [$net getBTerms] 0] getBBox]
+  } else {
+    set driver_box [$driver getBBox]
+  }
+  foreach iterm [input_iterms $net] {
+    set box [$iterm getBBox]
+    set distance [expr {abs([$box xMin] - [$driver_box xMin]) + abs([$box yMin] - [$driver_box yMin])}]
+    if {$distance <= $diode_distance || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set diode [odb::dbInst_create $block $diode_master clock_diode_[incr diodes]]
+    place_cell $diode [expr {[$box xMin] / double($dbu) - 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    [$diode findITerm A] connect $net
+  }
+}
+puts $report "$diodes antenna diodes on the long clock wires"
 close $report
 
 detailed_placement

@@ -150,18 +150,9 @@ set ctrl_trunk [build_trunk clk_ctrl {*}$ctrl_centre]
 set ctrl_roots [split_tap clk_ctrl [$block findNet [lindex $ctrl_trunk end]] {*}$ctrl_centre]
 set roots [concat $core_roots $ctrl_roots]
 
-# Double width and spacing on Metal4 and Metal5 for the trunks
-set ndr_width {}
-set ndr_spacing {}
-foreach layer_name {Metal4 Metal5} {
-  set layer [[ord::get_db_tech] findLayer $layer_name]
-  lappend ndr_width $layer_name [expr {2.0 * [$layer getWidth] / $dbu}]
-  lappend ndr_spacing $layer_name [expr {2.0 * [$layer getSpacing] / $dbu}]
-}
-create_ndr -name clock_trunk -width $ndr_width -spacing $ndr_spacing
-foreach net [concat $core_trunk $ctrl_trunk] {
-  assign_ndr -ndr clock_trunk -net $net
-}
+# The trunks keep the default width. With double width and spacing, the routed database was clean, but the
+# post-route stage's detailed routing twice left clk_core_trunk_3_net open (Min_Area pieces on Metal4 and
+# Metal5), though none of its pins had changed; no other net was broken.
 
 # Branches below each root. Leaves take at most eight sinks, the kit's fanout limit; the tree builder's own
 # rule stays off, since repair after the tree stops with ODB-0445 otherwise.

@@ -30,4 +30,6 @@ report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_c
 report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap input_pins fanout} -digits 3 > $reports/final_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_drv.txt
+# With both corners loaded, -violators left out an SRAM output over its limit that -verbose shows
+report_check_types -max_capacitance -verbose -digits 4 >> $reports/final_drv.txt
 write_metrics final

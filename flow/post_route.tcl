@@ -72,6 +72,37 @@ foreach inst [$block getInsts] {
 }
 repair_timing -hold -hold_margin $::env(POST_ROUTE_HOLD_MARGIN)
 
+# Hold repair left SRAM inputs short (buffer_column[1] into line-buffer macro 3 A_ADDR[1] at -0.018 ns on the
+# routed database of the clean tree), so each SRAM input still under the margin with setup room to spare
+# gets a delay cell of its own at the pin, as after the clock tree
+source flow/clock_cells.tcl
+set dbu [$block getDbUnitsPerMicron]
+set delay_master [[ord::get_db] findMaster $::env(POST_ROUTE_HOLD_CELL)]
+set sram_delays 0
+foreach pin [get_pins -of_objects [get_cells -filter "is_memory == 1"] -filter "direction == input"] {
+  if {[get_property $pin is_register_clock]} {
+    continue
+  }
+  set slack [get_property $pin slack_min]
+  set room [get_property $pin slack_max]
+  if {$slack eq "" || $slack eq "INF" || $slack >= $::env(POST_ROUTE_HOLD_MARGIN) ||
+      $room eq "" || $room < $::env(SRAM_HOLD_SETUP_ROOM)} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set driven [$iterm getNet]
+  set box [$iterm getBBox]
+  set cell [odb::dbInst_create $block $delay_master post_route_sram_hold_[incr sram_delays]]
+  place_cell $cell [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  [$cell findITerm A] connect $driven
+  set net [odb::dbNet_create $block post_route_sram_hold_${sram_delays}_net]
+  [$cell findITerm X] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  puts "post_route: [get_full_name $pin] at [format %.3f $slack] ns takes [$cell getName]"
+}
+puts "post_route: $sram_delays SRAM inputs with a delay cell of their own"
+
 # Hold repair puts its delay cells next to the driver, so that a weak delay cell drives the whole wire (on the
 # routed database of 26656c1, one 32 um from its driver and 299 um from its SRAM pin). Each new cell goes to
 # the middle of its loads instead, beside an SRAM's pins just outside its halo.

@@ -18,4 +18,9 @@ proc load_stage {name} {
   read_db $::results/$name.odb
   read_sdc $::env(FLOW_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # Clock wires are estimated on their own routing layers. The platform's clock value has about four times
+  # the resistance of Metal4, so a tree balanced on it came out 0.3 ns faster on clk_core than on clk_ctrl
+  # once routed and extracted.
+  set_wire_rc -clock -layers [split [string map {- " "} $::env(CLOCK_ROUTING_LAYERS)]]
 }
