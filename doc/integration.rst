@@ -50,11 +50,33 @@ Test
 Twelve scan chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 9 in ``clk_core`` and 10
 and 11 in ``clk_ctrl``, each at most about 600 flip-flops. In shift both clocks run at 40 ns with
 ``scan_mode`` and ``scan_en`` high; ``scan_mode`` opens every clock gate while ``scan_en`` is high and
-makes the reset pins bypass the synchronizers. Both are low in functional operation.
+makes the reset pins bypass the synchronizers. Both are low in functional operation. The shift mode's
+constraints hold ``scan_mode`` at 1 and time ``scan_en`` like every other shift input, with half the
+shift period outside the block.
+
+Revisions
+---------
+
+Two revisions are delivered from one frozen design. ``sat_engine`` is the base revision, which ships on
+the engineering samples. ``sat_engine_eco`` is the qualification stepping, built from the base's routed
+database by the ECO script in ``eco/``. The stepping raises the hold uncertainty from 40 to 60 ps on
+every clock (210 ps on paths between ``clk_core`` and ``clk_ctrl``, which also carry the 150 ps port
+skew) and tightens the maximum transition on the block's nets from 1.5 to 1.0 ns. Setup stays at
+115 MHz with 260 ps of uncertainty.
+
+The ECO only resizes, adds and moves standard cells, within 4% of the base's instances, and routes the
+nets it changed again. The RTL, the logic, the ports and their pins, the outline, the macros, the supply
+grid and the clock tree are those of the base; its sign-off proves the netlist equivalent to the base's
+synthesized netlist and checks the frozen items against the base's database. The chip must re-read the
+ECO revision's GDS, netlist, Liberty models and SPEF. Its abstract LEF is unchanged in pins, outline and
+blockages, and its SDC files are the base's with the two limits above added.
 
 Hand-off views
 --------------
 
-The Makefile builds the GDS, the netlist, an abstract LEF, Liberty timing models per corner, SPEF per
-corner and the SDC files into ``build/sat_engine/``. The README gives the state of sign-off and which
-of these exist for the current revision.
+``make handoff`` gathers each revision's views in a folder of its own under ``build/handoff/``: GDS,
+abstract LEF, Liberty timing models at the slow and fast corners (each written in a session of its own,
+from the constraints without the port driving cell, so the chip's own driver is not counted twice), the
+final Verilog netlist, SPEF per corner and the SDC of each mode. Beside the ECO revision's views lie the
+ECO script and its equivalence proof. ``make signoff`` builds them for both revisions; the README gives
+the state of sign-off and the run that made them.

@@ -2,7 +2,10 @@ source flow/setup.tcl
 source flow/metrics.tcl
 
 set ::clock_tree_built 1
-load_stage routed
+# Each pass starts from the last one's database and extracted parasitics
+set start $::env(POST_ROUTE_START)
+set pass $::env(POST_ROUTE_OUTPUT)
+load_stage $start
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
@@ -29,13 +32,45 @@ foreach net [$block getNets] {
 # wire, and its buf_1 cells then drove 400 um to SRAM data pins at 1.16 ns.
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $results/routed_$corner.spef
+  read_spef -corner $corner $results/${start}_$corner.spef
 }
-write_metrics post_route_initial
-report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $reports/post_route_initial_drv.txt
+write_metrics ${pass}_initial
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $reports/${pass}_initial_drv.txt
 report_checks -path_delay min -corner slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  -fields {slew cap input_pins fanout} -digits 3 > $reports/post_route_initial_hold_slow_paths.txt
-check_antennas -report_file $reports/post_route_initial_antennas.txt
+  -fields {slew cap input_pins fanout} -digits 3 > $reports/${pass}_initial_hold_slow_paths.txt
+check_antennas -report_file $reports/${pass}_initial_antennas.txt
+
+# SRAM inputs are judged on the extracted wires alone, ahead of any repair. Once repair has changed a net, the
+# session times it on its Steiner estimate: hold repair then counted line-buffer macro 3 A_ADDR[1] as met,
+# which read -0.011 ns here and -0.018 ns after routing. Each SRAM input under POST_ROUTE_SRAM_HOLD_MARGIN
+# with setup room to spare gets a delay cell of its own at the pin, as after the clock tree.
+source flow/clock_cells.tcl
+set dbu [$block getDbUnitsPerMicron]
+set delay_master [[ord::get_db] findMaster $::env(POST_ROUTE_HOLD_CELL)]
+set sram_delays 0
+foreach pin [get_pins -of_objects [get_cells -filter "is_memory == 1"] -filter "direction == input"] {
+  if {[get_property $pin is_register_clock]} {
+    continue
+  }
+  set slack [get_property $pin slack_min]
+  set room [get_property $pin slack_max]
+  if {$slack eq "" || $slack eq "INF" || $slack >= $::env(POST_ROUTE_SRAM_HOLD_MARGIN) ||
+      $room eq "" || $room < $::env(SRAM_HOLD_SETUP_ROOM)} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set driven [$iterm getNet]
+  set box [$iterm getBBox]
+  set cell [odb::dbInst_create $block $delay_master post_route_sram_hold_[incr sram_delays]]
+  place_cell $cell [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  [$cell findITerm A] connect $driven
+  set net [odb::dbNet_create $block post_route_sram_hold_${sram_delays}_net]
+  [$cell findITerm X] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  puts "post_route: [get_full_name $pin] at [format %.3f $slack] ns takes [$cell getName]"
+}
+puts "post_route: $sram_delays SRAM inputs with a delay cell of their own"
 
 # Slew, capacitance and fanout with a margin, then setup and hold at both corners
 global_route -start_incremental
@@ -72,36 +107,6 @@ foreach inst [$block getInsts] {
 }
 repair_timing -hold -hold_margin $::env(POST_ROUTE_HOLD_MARGIN)
 
-# Hold repair left SRAM inputs short (buffer_column[1] into line-buffer macro 3 A_ADDR[1] at -0.018 ns on the
-# routed database of the clean tree), so each SRAM input still under the margin with setup room to spare
-# gets a delay cell of its own at the pin, as after the clock tree
-source flow/clock_cells.tcl
-set dbu [$block getDbUnitsPerMicron]
-set delay_master [[ord::get_db] findMaster $::env(POST_ROUTE_HOLD_CELL)]
-set sram_delays 0
-foreach pin [get_pins -of_objects [get_cells -filter "is_memory == 1"] -filter "direction == input"] {
-  if {[get_property $pin is_register_clock]} {
-    continue
-  }
-  set slack [get_property $pin slack_min]
-  set room [get_property $pin slack_max]
-  if {$slack eq "" || $slack eq "INF" || $slack >= $::env(POST_ROUTE_HOLD_MARGIN) ||
-      $room eq "" || $room < $::env(SRAM_HOLD_SETUP_ROOM)} {
-    continue
-  }
-  set iterm [sta::sta_to_db_pin $pin]
-  set driven [$iterm getNet]
-  set box [$iterm getBBox]
-  set cell [odb::dbInst_create $block $delay_master post_route_sram_hold_[incr sram_delays]]
-  place_cell $cell [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  [$cell findITerm A] connect $driven
-  set net [odb::dbNet_create $block post_route_sram_hold_${sram_delays}_net]
-  [$cell findITerm X] connect $net
-  $iterm disconnect
-  $iterm connect $net
-  puts "post_route: [get_full_name $pin] at [format %.3f $slack] ns takes [$cell getName]"
-}
-puts "post_route: $sram_delays SRAM inputs with a delay cell of their own"
 
 # Hold repair puts its delay cells next to the driver, so that a weak delay cell drives the whole wire (on the
 # routed database of 26656c1, one 32 um from its driver and 299 um from its SRAM pin). Each new cell goes to
@@ -177,29 +182,29 @@ foreach net [$block getNets] {
   }
 }
 puts "post_route: $changed nets to route again"
-global_route -end_incremental -congestion_report_file $reports/congestion_post_route.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_$pass.rpt
 
 proc route_details {name} {
   detailed_route -output_drc $::reports/${name}_drc.rpt -output_maze $::results/${name}_maze.log \
     -drc_report_iter_step 5 -verbose 1
 }
-route_details post_route
+route_details $pass
 
 # Diodes where the routed wires break the ratio, each round with its own detailed route
 for {set round 1} {$round <= $::env(POST_ROUTE_ANTENNA_ROUNDS)} {incr round} {
-  set violations [check_antennas -report_file $reports/post_route_antennas_$round.txt]
+  set violations [check_antennas -report_file $reports/${pass}_antennas_$round.txt]
   puts "post_route: antenna round $round, $violations nets over the ratio"
   if {$violations == 0} {
     break
   }
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
   check_placement -verbose
-  route_details post_route_antennas_$round
+  route_details ${pass}_antennas_$round
 }
 
-puts "post_route: [check_antennas -report_file $reports/post_route_antennas.txt] nets over the ratio at the end"
+puts "post_route: [check_antennas -report_file $reports/${pass}_antennas.txt] nets over the ratio at the end"
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
-write_db $results/post_route.odb
+write_db $results/$pass.odb
