@@ -18,3 +18,11 @@ handoff: $(RESULTS)/views/views.done $(ECO_RESULTS)/views/views.done
 	@$(PYTHON) scripts/equivalence_proof.py --report $(ECO_SIGNOFF_REPORT) \
 	  --out $(HANDOFF)/$(ECO_DESIGN)/eco/equivalence.txt
 	@echo "flow: hand-off views in $(HANDOFF)"; ls $(HANDOFF)/*
+
+# Starting figures of the ECO on the base's final database, one corner per session
+eco-start-figures: $(RESULTS)/final.odb
+	@set -o pipefail; for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(LIB_SLOW) $(SRAM_LIBS_SLOW)"; else libs="$(LIB_FAST) $(SRAM_LIBS_FAST)"; fi; \
+	  env RESULTS=$(RESULTS) CORNER=$$corner LIBS="$$libs" TMPDIR=/tmp timeout $(TIMEOUT) $(OPENROAD_TCL) \
+	    scripts/eco_start_figures.tcl 2>&1 | grep "^eco_start" || exit 1; \
+	done | tee $(RESULTS)/reports/eco_start.txt
