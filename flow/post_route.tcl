@@ -40,13 +40,15 @@ report_checks -path_delay min -corner slow -group_path_count 20 -endpoint_path_c
   -fields {slew cap input_pins fanout} -digits 3 > $reports/${pass}_initial_hold_slow_paths.txt
 check_antennas -report_file $reports/${pass}_initial_antennas.txt
 
+# Slew, capacitance and fanout with a margin, then setup and hold at both corners
+global_route -start_incremental
+
 # SRAM inputs are judged on the extracted wires alone, ahead of any repair. Once repair has changed a net, the
 # session times it on its Steiner estimate: hold repair then counted line-buffer macro 3 A_ADDR[1] as met,
 # which read -0.011 ns here and -0.018 ns after routing. Each SRAM input under POST_ROUTE_SRAM_HOLD_MARGIN
-# with setup room to spare gets a delay cell of its own at the pin, as after the clock tree.
-source flow/clock_cells.tcl
+# with setup room to spare gets a delay cell of its own at the pin, as after the clock tree. insert_buffer keeps
+# the estimator's state; cells made in OpenDB here stopped design repair (EST-0104).
 set dbu [$block getDbUnitsPerMicron]
-set delay_master [[ord::get_db] findMaster $::env(POST_ROUTE_HOLD_CELL)]
 set sram_delays 0
 foreach pin [get_pins -of_objects [get_cells -filter "is_memory == 1"] -filter "direction == input"] {
   if {[get_property $pin is_register_clock]} {
@@ -58,22 +60,14 @@ foreach pin [get_pins -of_objects [get_cells -filter "is_memory == 1"] -filter "
       $room eq "" || $room < $::env(SRAM_HOLD_SETUP_ROOM)} {
     continue
   }
-  set iterm [sta::sta_to_db_pin $pin]
-  set driven [$iterm getNet]
-  set box [$iterm getBBox]
-  set cell [odb::dbInst_create $block $delay_master post_route_sram_hold_[incr sram_delays]]
-  place_cell $cell [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  [$cell findITerm A] connect $driven
-  set net [odb::dbNet_create $block post_route_sram_hold_${sram_delays}_net]
-  [$cell findITerm X] connect $net
-  $iterm disconnect
-  $iterm connect $net
-  puts "post_route: [get_full_name $pin] at [format %.3f $slack] ns takes [$cell getName]"
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  incr sram_delays
+  insert_buffer -buffer_cell $::env(POST_ROUTE_HOLD_CELL) -load_pins [list $pin] \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -buffer_name post_route_sram_hold_$sram_delays -net_name post_route_sram_hold_${sram_delays}_net
+  puts "post_route: [get_full_name $pin] at [format %.3f $slack] ns takes post_route_sram_hold_$sram_delays"
 }
 puts "post_route: $sram_delays SRAM inputs with a delay cell of their own"
-
-# Slew, capacitance and fanout with a margin, then setup and hold at both corners
-global_route -start_incremental
 
 # Nets over the fanout limit of 8 only by their antenna diodes are held through design repair. Sign-off
 # counts no diode as fanout, and on the routed database of 26656c1 the repair split such nets with buf_1
@@ -106,7 +100,6 @@ foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] 1
 }
 repair_timing -hold -hold_margin $::env(POST_ROUTE_HOLD_MARGIN)
-
 
 # Hold repair puts its delay cells next to the driver, so that a weak delay cell drives the whole wire (on the
 # routed database of 26656c1, one 32 um from its driver and 299 um from its SRAM pin). Each new cell goes to
