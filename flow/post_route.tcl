@@ -49,17 +49,23 @@ global_route -start_incremental
 # with setup room to spare gets a delay cell of its own at the pin, as after the clock tree. insert_buffer keeps
 # the estimator's state; cells made in OpenDB here stopped design repair (EST-0104).
 set dbu [$block getDbUnitsPerMicron]
-set sram_delays 0
+set short_pins {}
 foreach pin [get_pins -of_objects [get_cells -filter "is_memory == 1"] -filter "direction == input"] {
   if {[get_property $pin is_register_clock]} {
     continue
   }
   set slack [get_property $pin slack_min]
   set room [get_property $pin slack_max]
-  if {$slack eq "" || $slack eq "INF" || $slack >= $::env(POST_ROUTE_SRAM_HOLD_MARGIN) ||
-      $room eq "" || $room < $::env(SRAM_HOLD_SETUP_ROOM)} {
-    continue
+  if {$slack ne "" && $slack ne "INF" && $slack < $::env(POST_ROUTE_SRAM_HOLD_MARGIN) &&
+      $room ne "" && $room >= $::env(SRAM_HOLD_SETUP_ROOM)} {
+    lappend short_pins $pin $slack
   }
+}
+
+# All pins are chosen first: a cell on one pin of a net has the session time the net's other pins on its
+# Steiner estimate (line-buffer macro 5 A_DIN[25] then read met and was left at -0.016 ns)
+set sram_delays 0
+foreach {pin slack} $short_pins {
   set box [[sta::sta_to_db_pin $pin] getBBox]
   incr sram_delays
   insert_buffer -buffer_cell $::env(POST_ROUTE_HOLD_CELL) -load_pins [list $pin] \
