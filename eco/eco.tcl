@@ -278,6 +278,28 @@ if {$misses} {
       -buffer_name slew_eco${round}_ -net_name slew_eco${round}_net
   }
   puts "eco: round $round, [dict size $slow_nets] nets over the slew limit after design repair buffered at their drivers"
+
+  # The list of capacitance violators leaves out an SRAM output over its 64 fF limit that the verbose report
+  # of the worst pin shows (line-buffer macro 4 A_DOUT[23] at 64.57 fF in the base), so the worst pin is
+  # buffered at its driver until it passes
+  set buffered [dict create]
+  while {1} {
+    tee -quiet -variable report {report_check_types -max_capacitance -verbose -digits 4}
+    if {![regexp {Pin (\S+) [^\n]*\n.*?Slack\s+-[0-9.]+ \(VIOLATED\)} $report match pin_name]} {
+      break
+    }
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    if {[dict exists $buffered $pin_name] || [dict exists $clock_nets [get_full_name $net]]} {
+      puts "eco: round $round, $pin_name stays over its capacitance limit"
+      break
+    }
+    dict set buffered $pin_name 1
+    set box [[sta::sta_to_db_pin [get_pins $pin_name]] getBBox]
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net $net \
+      -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+      -buffer_name load_eco${round}_ -net_name load_eco${round}_net
+  }
+  puts "eco: round $round, [dict size $buffered] nets over the capacitance limit buffered at their drivers"
   report_changes "design repair"
   report_timing_state "design repair"
 
@@ -471,6 +493,12 @@ if {$misses} {
     route_details ${stage}_antennas_$antenna_round
   }
   puts "eco: round $round, [check_antennas -report_file $reports/${stage}_antennas.txt] nets over the ratio at the end"
+
+  # The router can write a net that it tore up and routed again back without one of its segments, while its
+  # own check passes: clk_core_trunk_3_net lost a Metal4 segment between two vias in the base's post-route
+  # stage and again in this script's second round. A last detailed route reads every net back from the
+  # database, stops on such a net (DRT-0206) and routes it afresh.
+  route_details ${stage}_check
 }
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
