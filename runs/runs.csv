@@ -28,3 +28,8 @@ post_route_2,2026-12-20,136238d,signoff,0.186,0.000,0.032,0,-,-
 clean_c68806d,2026-12-20,c68806d,signoff,0.140,0.000,-0.164,0,0,730737
 clean_99d21bb,2026-12-20,99d21bb,global_route,-0.112,-0.668,0.039,0,-,719377
 clean_99d21bb,2026-12-20,99d21bb,signoff,0.252,0.000,-0.070,0,0,719377
+closure_r1,2026-12-20,ca690b6,signoff,0.186,0.000,0.032,0,-,-
+closure_r3,2026-12-20,2c28bb2,global_route,-0.062,-0.441,0.038,0,-,-
+closure_r3,2026-12-20,2c28bb2,signoff,0.170,0.000,-0.018,0,-,716390
+closure_r4,2026-12-20,2c28bb2+,signoff,0.170,0.000,-0.018,0,-,-
+closure_r5,2026-12-20,5ca6e17,signoff,0.170,0.000,-0.017,0,-,-
