@@ -111,10 +111,23 @@ proc route_details {name} {
       -drc_report_iter_step 5 -verbose 1]
     set nets {}
     if {![catch {tee -file $log $command} message]} {
+      # Markers left at the end (shorts over a line-buffer macro, in one run) send their signal nets
+      # round again, in another order
       set handle [open $::reports/${name}_drc.rpt]
-      puts "eco: $name, [regexp -all {violation type} [read $handle]] router markers"
+      set text [read $handle]
       close $handle
-      return
+      foreach net_name [lsort -unique [regexp -all -inline {net:\S+} $text]] {
+        set net [$::block findNet [string range $net_name 4 end]]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          lappend nets $net
+        }
+      }
+      set markers [regexp -all {violation type} $text]
+      puts "eco: $name, $markers router markers after attempt $attempt"
+      if {!$markers || ![llength $nets] || $attempt == 3} {
+        return
+      }
+      set message "$markers markers"
     } elseif {[string match *DRT-1231* $message]} {
       set handle [open $log]
       set text [read $handle]
@@ -146,36 +159,6 @@ proc route_details {name} {
     }
   }
   error "detailed route $name still stops after three attempts"
-}
-
-proc write_layout {} {
-  write_db $::results/$::output.odb
-  write_def $::results/$::output.def
-  write_verilog -remove_cells [concat $::env(FILL_CELLS) sg13g2_antennanp] $::results/$::output.v
-}
-
-# Nets of a DEF with a wire path of a single point and nothing else
-proc broken_nets {def} {
-  set handle [open $def]
-  set nets {}
-  set net ""
-  set in_nets 0
-  while {[gets $handle line] >= 0} {
-    if {!$in_nets} {
-      set in_nets [string match "NETS *" $line]
-      continue
-    }
-    if {[string match "END NETS*" $line]} {
-      break
-    }
-    if {[regexp {^\s*- (\S+)} $line match name]} {
-      set net $name
-    } elseif {[regexp {^\s*(\+ ROUTED|NEW) \S+( TAPER)? \( -?[0-9]+ -?[0-9]+( -?[0-9]+)? \)\s*;?\s*$} $line]} {
-      lappend nets $net
-    }
-  }
-  close $handle
-  return [lsort -unique $nets]
 }
 
 # Fill goes ahead of the parasitics: removing cells after them leaves the estimator inconsistent (EST-0104)
@@ -510,6 +493,12 @@ if {$misses} {
     route_details ${stage}_antennas_$antenna_round
   }
   puts "eco: round $round, [check_antennas -report_file $reports/${stage}_antennas.txt] nets over the ratio at the end"
+
+  # The router can write a net that it tore up and routed again back without one of its segments, while its
+  # own check passes: clk_core_trunk_3_net lost a Metal4 segment between two vias in the base's post-route
+  # stage and again in this script's second round. A last detailed route reads every net back from the
+  # database, stops on such a net (DRT-0206) and routes it afresh.
+  route_details ${stage}_check
 }
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
@@ -525,32 +514,9 @@ foreach net [$block getNets] {
 puts "eco: round $round, $unrouted signal nets without wires"
 
 global_connect
-write_layout
-
-# The router can write a net that it tore up and routed again back to the database without some of its
-# segments, while its own check passes in the same session: clk_core_trunk_3_net came out of the base's
-# post-route stage, and out of this script's second round, with wire paths of a single point where a Metal4
-# or Metal5 segment had been. Such a net is routed afresh, which came out whole every time.
-for {set mend 1} {1} {incr mend} {
-  set broken [broken_nets $results/$output.def]
-  if {![llength $broken]} {
-    break
-  }
-  if {$mend > 3} {
-    error "[join $broken] still written with broken wires"
-  }
-  foreach name $broken {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ ""} $name]]
-    }
-    puts "eco: round $round, $name written with a broken wire, routed afresh"
-    odb::dbWire_destroy [$net getWire]
-  }
-  route_details ${stage}_mend_$mend
-  puts "eco: round $round, [check_antennas -report_file $reports/${stage}_mend_antennas.txt] nets over the antenna ratio"
-  write_layout
-}
+write_db $results/$output.odb
+write_def $results/$output.def
+write_verilog -remove_cells [concat $::env(FILL_CELLS) sg13g2_antennanp] $results/$output.v
 
 # Extracted parasitics, capacitance scaled up 12% at the slow corner and down 12% at the fast one as in the
 # base's final step
