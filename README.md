@@ -57,7 +57,7 @@ SDC sets the 1.0 ns transition limit.
 | mutants caught | 26 of 30; 14 of 20 in control | 27 of 30 (90%); 19 of 20 | 90%; 95% in control |
 | size | about 32,000 cells | 33,494 logic cells | 33,494 |
 | setup, 115 MHz, slow corner | WNS >= 0 | +0.101 ns | +0.101 ns |
-| hold, slow and fast corners | WNS >= 0 (uncertainty 40 ps base, 60 ps ECO) | +0.061 ns slow, +0.011 ns fast | +0.100 ns slow, +0.029 ns fast |
+| hold, slow and fast corners | WNS >= 0 (uncertainty 40 ps base, 60 ps ECO) | +0.061 ns slow, +0.010 ns fast | +0.100 ns slow, +0.029 ns fast |
 | max transition, capacitance, fanout | 1.5 ns base, 1.0 ns ECO; Liberty; 8 | pass | pass |
 | antenna | no violation | pass | pass |
 | routing | Metal1 to Metal5, no open or short | pass, 2.46 m | pass, 2.46 m |
