@@ -12,14 +12,16 @@ then ``qualification.sdc``), and it is signed off with ``signoff/sat_engine_eco.
 Base database
 -------------
 
-Every figure here comes from one base database: ``build/sat_engine/final.odb`` with ``final_slow.spef``
-and ``final_fast.spef`` from ``make final THREADS=8`` of commit ca690b6 with the uncommitted edits that
-its checkout held at the time (the clock wire estimate on the clock routing layers in ``flow/setup.tcl``,
-a capacitance report line in ``flow/final.tcl``, ``scan_en`` free in ``constraints/shift.sdc``; stamp
-``final.inputs`` 17fe32b3). We copied it to ``/var/cache/h_eco/base`` and ran each ECO there with::
+Every figure ahead of the last section comes from one base database: ``build/sat_engine/final.odb``
+with ``final_slow.spef`` and ``final_fast.spef`` from ``make final THREADS=8`` of commit ca690b6 with the
+uncommitted edits that its checkout held at the time (the clock wire estimate on the clock routing layers
+in ``flow/setup.tcl``, a capacitance report line in ``flow/final.tcl``, ``scan_en`` free in
+``constraints/shift.sdc``; stamp ``final.inputs`` 17fe32b3). We copied it to ``/var/cache/h_eco/base``
+and ran each ECO there with::
 
     make eco ECO_BASE=/var/cache/h_eco/base ECO_RESULTS=/var/cache/h_eco/eco
-    signoff run signoff/sat_engine_eco.toml --only placement,routing,antenna,parasitics,slack,electrical,frozen,goals \
+    signoff run signoff/sat_engine_eco.toml \
+        --only placement,routing,antenna,parasitics,slack,electrical,frozen,goals \
         -D base=/var/cache/h_eco/base -D eco=/var/cache/h_eco/eco -j 4 --out /var/cache/h_eco/so_NAME
 
 Sign-off of the base under the ECO's constraints (``-D eco=/var/cache/h_eco/base``)::
@@ -98,8 +100,10 @@ moved lose their wires. Three router traps needed handling:
       NEW Metal4 ( 1113120 734400 200 )
 
   A wire path of a single point stands where the Metal4 segment from y = 734.4 to 792.0 um had been. The
-  script now scans the written DEF for such paths and routes those nets afresh, which came out whole every
-  time we tried.
+  script of ffc792a scans the written DEF for such paths and routes those nets afresh, which came out
+  whole every time we tried. The repository keeps the script of 60991ee (186037f), which built the
+  release on a base without a broken net, so that scan stays in the history for an ECO on a base that
+  has one.
 - Round 1 ends with six or seven Metal5 shorts over line-buffer macro 4 between net17054 (a new buffer's
   net) and three other rerouted nets, the same in every run. Destroying the four nets and routing them
   again, and a plain second route, left the same markers (run 3). Round 2 changes cells next to that macro,
@@ -121,7 +125,7 @@ run        commit    result
 2          20865dc   38 min; routing open (trunk), capacitance 64.57 fF; slew, slack, frozen, antenna pass
 3          6894838   57 min; electrical passes; routing open (trunk, broken again in round 2 after an
                      in-session check route had passed); equiv, rtl and frozen pass
-4          ffc792a   38 min; every check run passes (below); the run of record
+4          ffc792a   38 min; every check run passes (below), DRC and LVS too
 =========  ========  ============================================================================
 
 Run 4, round by round (``make eco`` of ffc792a with the hold margin of 60991ee, 4 threads):
@@ -129,8 +133,8 @@ Run 4, round by round (``make eco`` of ffc792a with the hold margin of 60991ee, 
 - Round 1 (23 min). Design repair as quoted above, one net buffered at its driver for slew and one SRAM
   output for capacitance, then 58 ``sg13g2_buf_1`` at hold endpoints (the script's fast-corner hold went
   from +0.016 to +0.050 ns). 185 nets lost their wires. The first detailed route stopped on DRT-0206 for
-  the trunk, the second routed it with 7 shorts left over macro 4, and one antenna round added a diode. Extracted:
-  setup +0.251 ns, hold +0.020 ns slow and +0.002 ns fast, 2 pins at 1.001 ns.
+  the trunk, the second routed it with 7 shorts left over macro 4, and one antenna round added a diode.
+  Extracted: setup +0.251 ns, hold +0.020 ns slow and +0.002 ns fast, 2 pins at 1.001 ns.
 - Round 2 (15 min). Design repair found 6 slew violations (4 buffers, 1 resize), and 47 more hold cells
   went in (45 ``buf_1``, grown to ``dlygate4sd1_1``, ``sd2_1`` and ``sd3_1`` on four endpoints); 49 nets
   were routed again with 0 markers left. The DEF then showed the trunk broken again::
@@ -183,7 +187,7 @@ hold cells at endpoints            105    101 ``buf_1``, 2 ``dlygate4sd1_1``, 1 
                                           37 SRAM inputs (20 B_DIN, 11 A_DIN, 6 A_ADDR) and 5
                                           hold cells of round 1
 design repair buffers              31     ``buf_2`` to ``buf_8`` on long nets
-driver buffers (slew, capacitance) 2      ``buf_4``
+buffers at drivers                 2      ``buf_4``, one for slew and one for capacitance
 antenna diode                      1
 resized                            42     26 ``buf_1`` to ``buf_2``, 16 gates to drive 2
 moved                              16     resized cells shifted by legalization
@@ -207,22 +211,35 @@ constrained, exceptions, clocks, corners, grid and macros added)::
 
 ``frozen`` keeps logic, ports, pins, pin_order, outline and clock_tree, each with 0 changes.
 
+Decks and simulation
+--------------------
+
+DRC and LVS ran on the GDS that ``make eco`` streamed, and bench and gatesim on the ECO's netlist::
+
+    PASS  lvs          11 of 11 items passed, 828 s
+    PASS  drc          3 of 3 items passed, 1647 s
+            note: density was not checked
+    PASS  bench        16 of 16 items passed, 12 s
+    PASS  gatesim      24 of 24 items passed, 214 s
+
+The goals on the bench's figures (4 pixels a cycle, latency 10 cycles) passed in that run, and the goals
+on the outline and the changed-instance share in the run above.
+
 Open and unchecked
 ------------------
 
-- Not run on the ECO revision: bench, gatesim, coverage and mutants (the RTL is the base's; the bench on
-  the ECO's netlist was not run), power and ir (the grid is the base's and the ECO adds 0.1% of cell
-  area), lock, design, size, rebuilt, levels, faults and record. The goals on the bench's figures were
-  not measured for that reason.
+- Not run on run 4: coverage and mutants (the RTL is the base's), power and ir (the grid is the base's,
+  and the ECO adds 0.1% of cell area), lock, design, size, rebuilt, levels, faults and record.
 - ``scripts/clock_report.py`` fails on clk_ctrl's mean latency, +0.352 ns after clk_core's (limit
   0.3), as the base does. The ECO routed one clock net afresh, the trunk that the base left open, and
   clk_core's skew reads 0.514 ns against the base's 0.429 ns, which was timed with that net open. The
   other scripts of ``make signoff`` (scan shift, four-state simulation, floorplan, reset clear arcs) were
   not run on the ECO's database.
-- The cause of the six Metal5 shorts over line-buffer macro 4 after round 1 is not known; the ECO relies
+- The cause of the Metal5 shorts over line-buffer macro 4 after round 1 is not known; the ECO relies
   on its second round to clear them. With ``ECO_ROUNDS=1`` they would stay.
-- The router's write-back that drops segments of the trunk is worked around, not understood. The base's
-  post-route stage has the same fault and no such scan, so the base keeps its open trunk.
+- The router's write-back that drops segments of the trunk is worked around, not understood. Neither the
+  base's post-route stage nor the ECO script in the repository (60991ee) scans for it, so on a base like
+  this one both leave the trunk open; the script of ffc792a mends it.
 - Hold cells of round 2 go in series behind a round-1 cell where the endpoint is still short (5 of them)
   rather than growing that cell, since each round keeps its own list of branches.
 - Hold at the fast corner is the tightest figure (+0.023 ns on a scan input port path), and sign-off reads
