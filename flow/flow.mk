@@ -17,7 +17,9 @@ else
 RTL_FILES ?= rtl/sat_engine_pkg.sv rtl/sat_engine.sv
 endif
 FLOW_SDC ?= constraints/flow.sdc
-SDC_FILES = $(wildcard constraints/*.sdc)
+SDC_FILES ?= $(wildcard constraints/*.sdc)
+# Layout pictures of this build
+IMAGES ?= runs
 
 # Kit views
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -205,7 +207,7 @@ $(RESULTS)/placed.inputs: $(RESULTS)/global_place.odb flow-force
 
 $(RESULTS)/placed.odb: $(RESULTS)/placed.inputs
 	$(call run,place,$(OPENROAD_TCL) flow/place.tcl)
-	$(call run,layout_image,$(PYTHON_EXE) flow/layout_image.py $(RESULTS)/placed.def runs/placed.png)
+	$(call run,layout_image,$(PYTHON_EXE) flow/layout_image.py $(RESULTS)/placed.def $(IMAGES)/placed.png)
 
 # Scan chains by location on the placed database, then buffer trees for the resets and the scan enable
 $(RESULTS)/scan.inputs: $(RESULTS)/placed.odb flow-force
@@ -280,13 +282,13 @@ $(RESULTS)/final.inputs: $(RESULTS)/post_route.odb flow-force
 
 $(RESULTS)/final.odb: $(RESULTS)/final.inputs
 	$(call run,final,$(OPENROAD_TCL) flow/final.tcl)
-	$(call run,routed_image,$(PYTHON_EXE) flow/layout_image.py $(RESULTS)/final.def runs/routed.png)
+	$(call run,routed_image,$(PYTHON_EXE) flow/layout_image.py $(RESULTS)/final.def $(IMAGES)/routed.png)
 
 $(RESULTS)/final.gds: $(RESULTS)/final.odb flow/stream_gds.py scripts/render_gds.py
 	$(call run,stream_gds,$(PYTHON_EXE) flow/stream_gds.py --def $(RESULTS)/final.def --top $(DESIGN) \
 	  --tech $(KLAYOUT_TECH) --map $(LAYER_MAP) --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS) --gds $(SC_GDS) $(SRAM_GDS) \
 	  --out $@)
-	$(call run,layout_render,$(PYTHON_EXE) scripts/render_gds.py --gds $@ --top $(DESIGN) --out runs/layout.png \
+	$(call run,layout_render,$(PYTHON_EXE) scripts/render_gds.py --gds $@ --top $(DESIGN) --out $(IMAGES)/layout.png \
 	  --title "$(DESIGN): final GDS of commit $$(git rev-parse --short HEAD)")
 
 # Hand-off views of a revision: abstract, timing models per corner from the constraints without the driving
