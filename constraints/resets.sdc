@@ -1,4 +1,4 @@
-# Reset pins, asynchronous into two-flop synchronizers
+# Reset pins in functional mode, asynchronous into two-flop synchronizers
 set core_period [get_property [get_clocks clk_core] period]
 set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
 set_input_delay -clock clk_ctrl 0.0 [get_ports rst_ctrl_n]
