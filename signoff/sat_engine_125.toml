@@ -5,10 +5,14 @@ patience = 12
 # clk_ctrl is clk_core divided by two in the chip's clock generator, rising edges aligned
 related_clocks = [["clk_core", "clk_ctrl"]]
 
+# The grade's build; a trial elsewhere passes -D build=FOLDER
+[vars]
+build = "build/sat_engine_125"
+
 [files]
-synth = "build/sat_engine_125/synth.v"
-odb = "build/sat_engine_125/final.odb"
-gds = "build/sat_engine_125/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
