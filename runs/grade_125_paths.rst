@@ -244,8 +244,11 @@ Both ran at 4 threads, from synthesis to the placed database, with ideal clocks:
      - 41,658, 647,980 um2
      - 41,228, 640,844 um2
 
-Both trials hold release 1.0's outline, pins and macro places exactly, and ``check_floorplan.py``
-passes every item on the grade's placed database. The multiplier's operand select and the row counter
+Both trials hold release 1.0's outline, pins and macro places exactly. On the grade's trial,
+``make -f flow/sat_engine_125.mk ci-flow`` passes (its three SDC files read clean, no unconnected supply
+or illegal cell, and every ``check_floorplan.py`` item), ``signoff run --early`` on the placed database
+passes lock, sdc (23 of 23), constrained and exceptions, and gatesim passes all 12 bench runs on the
+synthesized netlist from all four starts (its final-netlist item fails, since there is none yet). The multiplier's operand select and the row counter
 move by 0.5 to 0.7 ns between the two placements with the same RTL, so those figures are placement
 noise, not a result of the change.
 
@@ -262,4 +265,5 @@ What is left, and what was not run
   select as ripples. They read -0.02 to +0.65 ns in the two placements, and the first two +0.15 to
   +0.17 ns on the routed base. A delay target in synthesis would reach all of them at once.
 - Not run for the grade: the clock tree, routing, hold and slew repair under the 60 ps and 1.0 ns rules,
-  gate-level simulation, equivalence of the netlists, and every layout check of sign-off.
+  gate-level simulation of a final netlist, equivalence of the netlists, and every layout check of
+  sign-off.
