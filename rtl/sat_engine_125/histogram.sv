@@ -93,10 +93,10 @@ module histogram (
   end
 
   // H3 count update
-  // Synthesis maps this cone for area and built the plain increment as a ripple of about 25
-  // gates, which misses 8.0 ns once the lane's wires come in. The carries are therefore a
-  // Kogge-Stone prefix of kit AND gates (five levels), which synthesis keeps as placed here.
-  // The forwarding select now comes ahead of the one incrementer, since it is registered.
+  // Synthesis maps this cone for area and made the plain increment a ripple of about 25 gates,
+  // which misses 8.0 ns once the lane's wires come in. We therefore build the carries from kit
+  // AND gates as a five-level Kogge-Stone prefix, which synthesis leaves as it is. The
+  // forwarding select is registered, so it comes ahead of a single incrementer.
   always_comb begin
     if (stage3_forward_newer) begin
       current_count = write_data;
