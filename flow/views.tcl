@@ -9,17 +9,147 @@ foreach lib $::env(VIEW_LIBS) {
 read_db $results/final.odb
 read_spef $results/final_$corner.spef
 
-# The model's arcs start at the port, so the constraints are read without their driving cell, which the
-# top would otherwise count twice (set_drive does not replace a driving cell in the timer)
+# Slew of each input port behind its driving cell, from a session of its own, since the timer keeps a driving
+# cell once set. Without it the model's ports are ideal, and the clock port's missing slew alone made every
+# clock-to-output arc 6 to 9 ps fast.
+if {[info exists ::env(VIEW_PORT_SLEWS)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+  report_checks -path_delay max -format end > /dev/null
+  foreach port [all_inputs] {
+    puts "port_slew [get_full_name $port] [get_property $port slew_max_rise] [get_property $port slew_max_fall]"
+  }
+  exit
+}
+set port_slews {}
+set measured [exec -ignorestderr env VIEW_PORT_SLEWS=1 [info nameofexecutable] -no_init -no_splash -threads 1 \
+  -exit [info script]]
+foreach line [split $measured \n] {
+  if {[regexp {^port_slew (\S+) (\S+) (\S+)$} $line -> port rise fall]} {
+    dict set port_slews $port [list $rise $fall]
+  }
+}
+if {![dict size $port_slews]} {
+  error "no port slews measured"
+}
+
+# The model's arcs start at the port and end at its pin, so the constraints are read without their driving
+# cell and output load, which the top would otherwise count twice. A driving cell stays in the timer even
+# under set_drive, and a load set after the SPEF stays in the reduced output nets even once
+# write_timing_model sets the port loads aside (the clock-to-output arcs then held 20 fF twice).
 rename set_driving_cell sdc_set_driving_cell
+rename set_load sdc_set_load
 proc set_driving_cell {args} {}
+proc set_load {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 rename set_driving_cell {}
+rename set_load {}
 rename sdc_set_driving_cell set_driving_cell
+rename sdc_set_load set_load
+dict for {port slews} $port_slews {
+  set_input_transition -rise [lindex $slews 0] [get_ports $port]
+  set_input_transition -fall [lindex $slews 1] [get_ports $port]
+}
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name $::env(VIEW_NAME)_$corner $views/$::env(VIEW_NAME)_$corner.lib
+set model $views/$::env(VIEW_NAME)_$corner.lib
+write_timing_model -library_name $::env(VIEW_NAME)_$corner $model
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(VIEW_NAME).lef
 }
+
+# Derated setup and hold arcs. write_timing_model sets the derates aside, so its arcs are nominal. The top
+# derates the clock-to-output arcs again like any cell, but not the checks, which would then miss the late
+# data against the early clock (and the reverse for hold), 50 to 120 ps of port slack. Each check moves by the
+# change of its port's worst slack and reference arrival between nominal and derated timing.
+proc input_slacks {} {
+  set slacks {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[llength [get_clocks -quiet $name]]} continue
+    foreach {check delay} {setup max hold min} {
+      foreach edge {rise fall} {
+        set worst ""
+        foreach path [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 1 \
+                        -endpoint_path_count 1] {
+          set slack [get_property $path slack]
+          if {$worst eq "" || $slack < [lindex $worst 0]} {
+            set clock [get_property $path startpoint_clock]
+            set worst [list $slack [expr {$clock eq "NULL" || $clock eq "" ? "" : [get_name $clock]}]]
+          }
+        }
+        if {$worst ne ""} {
+          dict set slacks $name $check $edge $worst
+        }
+      }
+    }
+  }
+  return $slacks
+}
+
+proc reference_arrivals {} {
+  set arrivals {}
+  foreach key [array names ::clock_arrival::chosen] {
+    set clock [lindex [split $key ,] 0]
+    set vertex [lindex [$::clock_arrival::chosen($key) vertices] 0]
+    foreach delay {min max} {
+      dict for {edge seconds} [::clock_arrival::edges $vertex rise $delay] {
+        if {[lindex $edge 0] eq $clock && [lindex $edge 2] eq "rise"} {
+          dict set arrivals $clock $delay [expr {$seconds * 1e9}]
+        }
+      }
+    }
+  }
+  return $arrivals
+}
+
+set derated [input_slacks]
+set derated_arrivals [reference_arrivals]
+foreach kind {-cell_delay -net_delay} {
+  set_timing_derate -early $kind 1.0
+  set_timing_derate -late $kind 1.0
+}
+set nominal [input_slacks]
+set nominal_arrivals [reference_arrivals]
+
+set shifts {}
+dict for {port checks} $derated {
+  dict for {check edges} $checks {
+    dict for {edge worst} $edges {
+      lassign $worst slack clock
+      if {![dict exists $nominal $port $check $edge]} continue
+      set change [expr {$slack - [lindex [dict get $nominal $port $check $edge] 0]}]
+      set delay [expr {$check eq "setup" ? "max" : "min"}]
+      if {[dict exists $derated_arrivals $clock]} {
+        set change [expr {$change + ($check eq "setup" ? 1 : -1) * ([dict get $derated_arrivals $clock $delay] \
+          - [dict get $nominal_arrivals $clock $delay])}]
+      }
+      dict set shifts $port $check $edge [expr {-$change}]
+    }
+  }
+}
+
+set input [open $model]
+set text [read $input]
+close $input
+set output [open $model w]
+set port ""
+set check ""
+foreach line [split [string trimright $text \n] \n] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> port]} {
+    set check ""
+  } elseif {[regexp {timing_type : (setup|hold)_(rising|falling);} $line -> check]} {
+  } elseif {[regexp {timing_type} $line]} {
+    set check ""
+  } elseif {[regexp {^\s*(rise|fall)_constraint} $line -> edge]} {
+    set constraint $edge
+  } elseif {$check ne "" && [regexp {^(\s*)values\("([-0-9.eE+]+)"\);} $line -> indent value]} {
+    if {[dict exists $shifts $port $check $constraint]} {
+      set line [format {%svalues("%.5f");} $indent [expr {$value + [dict get $shifts $port $check $constraint]}]]
+    }
+  }
+  puts $output $line
+}
+close $output
