@@ -99,10 +99,24 @@ proc report_timing_state {step} {
   return [expr {$setup_ends + $hold_ends + $slew + $capacitance}]
 }
 
+# Clock nets are those of sig type CLOCK, those held through the repair, and any net on a clock pin
+proc is_clock_net {net} {
+  if {[$net getSigType] eq "CLOCK" || ([info exists ::clock_nets] && [dict exists $::clock_nets [$net getName]])} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # An ECO's detailed route can stop on a pin of an untouched net that lost its access point (DRT-1231), or
-# on a net that its checker finds open (DRT-0206), such as a clock trunk that the start already has open.
-# Those nets' wires go as well, and the route runs again. The checker names its nets on standard output
-# alone, so they are read from the session's log.
+# on a net that its checker finds open (DRT-0206). A signal net's wires go as well, and the route runs
+# again. The ECO stops on a clock net instead, because sign-off's frozen clock tree compares cells and
+# sinks but not wires, and a trunk routed afresh moved clk_core skew from 0.429 to 0.514 ns in one run.
+# The checker names its nets on standard output alone, so they are read from the session's log.
 proc route_details {name} {
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     set log $::reports/${name}_$attempt.log
@@ -118,9 +132,14 @@ proc route_details {name} {
       close $handle
       foreach net_name [lsort -unique [regexp -all -inline {net:\S+} $text]] {
         set net [$::block findNet [string range $net_name 4 end]]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-          lappend nets $net
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
         }
+        if {[is_clock_net $net]} {
+          puts "eco: $name, clock net [$net getName] has router markers and keeps its wires"
+          continue
+        }
+        lappend nets $net
       }
       set markers [regexp -all {violation type} $text]
       puts "eco: $name, $markers router markers after attempt $attempt"
@@ -152,6 +171,11 @@ proc route_details {name} {
       error $message
     }
     foreach net $nets {
+      if {$net ne "NULL" && [is_clock_net $net]} {
+        error "eco: $name stopped on clock net [$net getName] ($message); a clock net is never routed again"
+      }
+    }
+    foreach net $nets {
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         puts "eco: $message on [$net getName] ([$net getSigType]), its wires destroyed"
         odb::dbWire_destroy [$net getWire]
@@ -159,6 +183,36 @@ proc route_details {name} {
     }
   }
   error "detailed route $name still stops after three attempts"
+}
+
+proc write_layout {} {
+  write_db $::results/$::output.odb
+  write_def $::results/$::output.def
+  write_verilog -remove_cells [concat $::env(FILL_CELLS) sg13g2_antennanp] $::results/$::output.v
+}
+
+# Nets of a DEF with a wire path of a single point and nothing else
+proc broken_nets {def} {
+  set handle [open $def]
+  set nets {}
+  set net ""
+  set in_nets 0
+  while {[gets $handle line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [string match "NETS *" $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} {
+      break
+    }
+    if {[regexp {^\s*- (\S+)} $line match name]} {
+      set net $name
+    } elseif {[regexp {^\s*(\+ ROUTED|NEW) \S+( TAPER)? \( -?[0-9]+ -?[0-9]+( -?[0-9]+)? \)\s*;?\s*$} $line]} {
+      lappend nets $net
+    }
+  }
+  close $handle
+  return [lsort -unique $nets]
 }
 
 # Fill goes ahead of the parasitics: removing cells after them leaves the estimator inconsistent (EST-0104)
@@ -514,9 +568,44 @@ foreach net [$block getNets] {
 puts "eco: round $round, $unrouted signal nets without wires"
 
 global_connect
-write_db $results/$output.odb
-write_def $results/$output.def
-write_verilog -remove_cells [concat $::env(FILL_CELLS) sg13g2_antennanp] $results/$output.v
+write_layout
+
+# The router can write a net that it tore up and routed again back to the database without some of its
+# segments, while its own check passes in the same session: clk_core_trunk_3_net came out of the base's
+# post-route stage, and out of this script's second round, with wire paths of a single point where a Metal4
+# or Metal5 segment had been. A signal net found so is routed afresh, which came out whole every time. A
+# clock net stops the ECO, as in the detailed route above.
+for {set mend 1} {1} {incr mend} {
+  set broken [broken_nets $results/$output.def]
+  puts "eco: round $round, [llength $broken] nets written with a broken wire"
+  if {![llength $broken]} {
+    break
+  }
+  if {$mend > 3} {
+    error "eco: [join $broken] still written with broken wires"
+  }
+  set nets {}
+  foreach name $broken {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: net $name of $output.def is not in the database"
+    }
+    if {[is_clock_net $net]} {
+      error "eco: clock net $name written with a broken wire; a clock net is never routed again"
+    }
+    lappend nets $net
+  }
+  foreach net $nets {
+    puts "eco: round $round, [$net getName] written with a broken wire, routed afresh"
+    odb::dbWire_destroy [$net getWire]
+  }
+  route_details ${stage}_mend_$mend
+  puts "eco: round $round, [check_antennas -report_file $reports/${stage}_mend_antennas.txt] nets over the antenna ratio"
+  write_layout
+}
 
 # Extracted parasitics, capacitance scaled up 12% at the slow corner and down 12% at the fast one as in the
 # base's final step
