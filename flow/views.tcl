@@ -56,7 +56,8 @@ set_propagated_clock [all_clocks]
 
 set model $views/$::env(VIEW_NAME)_$corner.lib
 write_timing_model -library_name $::env(VIEW_NAME)_$corner $model
-if {$corner eq "slow"} {
+# One abstract a revision, with the functional models
+if {$corner eq "slow" && !([info exists ::env(VIEW_ABSTRACT)] && !$::env(VIEW_ABSTRACT))} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(VIEW_NAME).lef
 }
 

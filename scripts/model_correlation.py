@@ -7,8 +7,8 @@ import subprocess
 import sys
 
 REVISIONS = {
-    "sat_engine": {"func": "constraints/func.sdc"},
-    "sat_engine_eco": {"func": "eco/constraints/func.sdc"},
+    "sat_engine": {"func": "constraints/func.sdc", "shift": "constraints/shift.sdc"},
+    "sat_engine_eco": {"func": "eco/constraints/func.sdc", "shift": "eco/constraints/shift.sdc"},
 }
 CORNERS = ("slow", "fast")
 
@@ -58,6 +58,7 @@ def main():
     parser.add_argument("--count", type=int, default=5, help="worst paths per direction and check")
     parser.add_argument("--revisions", nargs="+", default=list(REVISIONS))
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--report", help="table as text")
     parser.add_argument("--signoff", nargs="*", default=[], metavar="REVISION=FOLDER",
                         help="sign-off output whose reported port paths the flat side must equal")
@@ -72,10 +73,12 @@ def main():
     agreements = []
     checks = misses = 0
     for revision in arguments.revisions:
-        for mode, sdc in REVISIONS[revision].items():
+        for mode in arguments.modes:
+            sdc = REVISIONS[revision][mode]
             for corner in arguments.corners:
                 results = os.path.join(arguments.build, revision)
-                model = os.path.join(results, "views", f"{revision}_{corner}.lib")
+                view = revision if mode == "func" else f"{revision}_{mode}"
+                model = os.path.join(results, "views", f"{view}_{corner}.lib")
                 work = os.path.join(arguments.work, f"{revision}_{mode}_{corner}")
                 os.makedirs(work, exist_ok=True)
                 spef = os.path.join(results, f"final_{corner}.spef")
