@@ -54,8 +54,10 @@ dict for {port slews} $port_slews {
 }
 set_propagated_clock [all_clocks]
 
+# The nominal model goes to a file of its own, so that a failed run leaves no model that looks finished
 set model $views/$::env(VIEW_NAME)_$corner.lib
-write_timing_model -library_name $::env(VIEW_NAME)_$corner $model
+file delete $model
+write_timing_model -library_name $::env(VIEW_NAME)_$corner $model.nominal
 # One abstract a revision, with the functional models
 if {$corner eq "slow" && !([info exists ::env(VIEW_ABSTRACT)] && !$::env(VIEW_ABSTRACT))} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(VIEW_NAME).lef
@@ -132,10 +134,10 @@ dict for {port checks} $derated {
   }
 }
 
-set input [open $model]
+set input [open $model.nominal]
 set text [read $input]
 close $input
-set output [open $model w]
+set output [open $model.partial w]
 set port ""
 set check ""
 foreach line [split [string trimright $text \n] \n] {
@@ -154,3 +156,5 @@ foreach line [split [string trimright $text \n] \n] {
   puts $output $line
 }
 close $output
+file rename -force $model.partial $model
+file delete $model.nominal
