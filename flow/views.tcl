@@ -65,7 +65,7 @@ if {$corner eq "slow" && !([info exists ::env(VIEW_ABSTRACT)] && !$::env(VIEW_AB
 
 # Derated setup and hold arcs. write_timing_model sets the derates aside, so its arcs are nominal. The top
 # derates the clock-to-output arcs again like any cell, but not the checks, which would then miss the late
-# data against the early clock (and the reverse for hold), 50 to 120 ps of port slack. Each check moves by the
+# data against the early clock (and the reverse for hold), up to 0.48 ns of port slack. Each check moves by the
 # change of its port's worst slack and reference arrival between nominal and derated timing.
 proc input_slacks {} {
   set slacks {}
