@@ -19,3 +19,52 @@ CHECK_SDC_FILES ?= $(FLOW_SDC) constraints/sat_engine_125/func.sdc constraints/s
 IMAGES ?= $(RESULTS)
 
 include flow/flow.mk
+
+# Grade-own placement, scan and clock balance scripts. These rules replace the base's recipes for the three
+# stages, so make warns that it overrides them; every other stage runs the base's scripts.
+# Placement: the SRAM capture flops are put in front of their DOUT pins ahead of legalization
+$(RESULTS)/placed.inputs: $(RESULTS)/global_place.odb flow-force
+	@$(STAMP) $@ $(RESULTS)/global_place.odb flow/setup.tcl flow/metrics.tcl flow/sat_engine_125/place.tcl \
+	  flow/layout_image.py $(SDC_FILES) $(KIT_VIEWS) --var SETUP_MARGIN=$(SETUP_MARGIN) --var FLOW_SDC=$(FLOW_SDC) \
+	  --var "PLACE_DONT_USE=$(PLACE_DONT_USE)" --var MACRO_HALO=$(MACRO_HALO)
+
+$(RESULTS)/placed.odb: $(RESULTS)/placed.inputs
+	$(call run,place,$(OPENROAD_TCL) flow/sat_engine_125/place.tcl)
+	$(call run,layout_image,$(PYTHON_EXE) flow/layout_image.py $(RESULTS)/placed.def $(IMAGES)/placed.png)
+
+# Scan: the reset trees leave d2d_ready's port buffer on the synchronized reset itself
+$(RESULTS)/scan.inputs: $(RESULTS)/placed.odb flow-force
+	@$(STAMP) $@ $(RESULTS)/placed.odb flow/setup.tcl flow/metrics.tcl flow/scan_stitch.py \
+	  flow/sat_engine_125/fanout_trees.py flow/scan.tcl $(SDC_FILES) $(KIT_VIEWS) \
+	  --var SCAN_MAX_LENGTH=$(SCAN_MAX_LENGTH) --var PORT_BUFFER=$(PORT_BUFFER) --var TREE_MIN_SINKS=$(TREE_MIN_SINKS) \
+	  --var FLOW_SDC=$(FLOW_SDC) --var "PLACE_DONT_USE=$(PLACE_DONT_USE)"
+
+$(RESULTS)/scan.odb: $(RESULTS)/scan.inputs
+	$(call run,scan_stitch,$(OPENROAD_PYTHON) flow/scan_stitch.py --in-db $(RESULTS)/placed.odb \
+	  --out-db $(RESULTS)/scan_stitched.odb --report $(RESULTS)/reports/scan_chains.txt --max-length $(SCAN_MAX_LENGTH))
+	$(call run,fanout_trees,$(OPENROAD_PYTHON) flow/sat_engine_125/fanout_trees.py \
+	  --in-db $(RESULTS)/scan_stitched.odb --out-db $(RESULTS)/scan_trees.odb --report $(RESULTS)/reports/fanout_trees.txt \
+	  --min-sinks $(TREE_MIN_SINKS))
+	$(call run,scan,$(OPENROAD_TCL) flow/scan.tcl)
+
+# Clock trees: the SRAM branch is balanced SRAM_CLOCK_LEAD (ns) ahead of the register branches
+SRAM_CLOCK_LEAD ?= 0.1
+FLOW_VARIABLES += SRAM_CLOCK_LEAD
+
+$(RESULTS)/cts.inputs: $(RESULTS)/scan.odb flow-force
+	@$(STAMP) $@ $(RESULTS)/scan.odb flow/setup.tcl flow/metrics.tcl flow/cts.tcl flow/clock_cells.tcl \
+	  flow/sat_engine_125/clock_balance.tcl flow/cts_repair.tcl $(SDC_FILES) $(KIT_VIEWS) \
+	  --var TRUNK_SPACING=$(TRUNK_SPACING) --var TRUNK_BUFFER=$(TRUNK_BUFFER) \
+	  --var CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) --var CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
+	  --var CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE) --var "CTS_BUFFERS=$(CTS_BUFFERS)" --var CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) \
+	  --var BALANCE_BUFFER=$(BALANCE_BUFFER) --var BALANCE_TOLERANCE=$(BALANCE_TOLERANCE) \
+	  --var CLOCK_DIODE_DISTANCE=$(CLOCK_DIODE_DISTANCE) --var HOLD_MARGIN=$(HOLD_MARGIN) \
+	  --var HOLD_DELAY_CELL=$(HOLD_DELAY_CELL) --var SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER) \
+	  --var SRAM_HOLD_SETUP_ROOM=$(SRAM_HOLD_SETUP_ROOM) --var SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) \
+	  --var SETUP_MARGIN=$(SETUP_MARGIN) --var FLOW_SDC=$(FLOW_SDC) --var "PLACE_DONT_USE=$(PLACE_DONT_USE)" \
+	  --var CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS)
+
+$(RESULTS)/cts.odb: $(RESULTS)/cts.inputs
+	$(call run,cts,$(OPENROAD_TCL) flow/cts.tcl)
+	$(call run,clock_balance,$(OPENROAD_TCL) flow/sat_engine_125/clock_balance.tcl)
+	$(call run,cts_repair,$(OPENROAD_TCL) flow/cts_repair.tcl)
