@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/sat_engine.toml
 
 export TMPDIR := /tmp
 
-.PHONY: all test model-test cases bench rtl-checks mutants coverage ci-flow early clean
+.PHONY: all test model-test cases bench rtl-checks rtl-checks-125 mutants coverage ci-flow early clean
 
 all: test
 
@@ -35,12 +35,17 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
 
+# the same for the 125 MHz grade's RTL
+GRADE_CONFIG := signoff/sat_engine_125.toml
+rtl-checks-125:
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/rtl_125
+
 # constraints and taps on the placed database
 early: build/sat_engine/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/sat_engine/global_place.odb -j $(THREADS) --out build/signoff/early
 
 # the test command of CI
-test: model-test rtl-checks ci-flow early
+test: model-test rtl-checks rtl-checks-125 ci-flow early
 
 clean:
 	rm -rf build/sat_engine build/signoff

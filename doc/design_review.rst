@@ -159,3 +159,65 @@ changed at the cause.
      - A limit of 150 ps between the clock pins in the interface, added to the uncertainty of every
        path between the clocks (0.41 ns setup, 0.19 ns hold) in both modes.
      - sign-off's slack check with the changed constraints
+
+Release review
+--------------
+
+Release 1.0 was read as a chip team reads a hand-off. Five findings sent views or constraints back;
+the layout of neither revision changed for them. The run record of the hand-off views
+(``runs/handoff_views.rst``) and of the antenna data (``runs/lef_antenna.rst``) give the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - The delivered SDC sourced the sign-off helper and its neighbours by relative paths, and picked
+       an internal register as the port budgets' reference when read. A chip STA stops at the first
+       ``source``, and with the block's model the reference lands on the chip's own registers. The
+       mean latency was stated nowhere.
+     - serious
+     - One SDC per revision, mode and corner, written by ``flow/handoff_sdc.tcl`` from the final
+       database, with plain port delays against the clock ports and the latency in its header and
+       in the integration notes.
+     - ``flow/handoff_check.tcl`` in ``make views``: each generated SDC times every port group and the
+       overall slack within 1 ps of the mode's own SDC, both revisions, modes and corners
+   * - R2
+     - The models and SPEF were never compared with flat sign-off, and the ECO's own timing of port
+       hold read 11 to 22 ps better than sign-off's without a known cause.
+     - serious
+     - The SPEF is shown equal to sign-off's. The models carry derated checks, no double output load
+       and the ports' real slew; a shift model is added. The port hold difference is traced to the
+       SDC being read before the SPEF.
+     - Own checks ``spef_compare`` and ``model_correlation`` in each revision's sign-off; the
+       correlation table and the trace in the run record. The shift models miss the 5 ps on one AXI
+       pin and stand in the pending list.
+   * - R3
+     - The abstract LEF had no antenna data, so the chip's antenna check passed a long top-level wire
+       into a die-to-die pin.
+     - serious
+     - ``flow/lef_antenna.py`` writes gate, diffusion and the block's own wire area on every signal
+       pin of both revisions. No diode is added in the ECO revision; the notes give the reason and
+       what the chip must do.
+     - Own check ``lef_antenna`` in each revision's sign-off; a test top whose check flags a 1.1 mm
+       wire into ``d2d_data[0]`` with the new LEF and passed it with the old one
+   * - R4
+     - In shift, the functional reset exception removed every recovery and removal check while the
+       reset pins reach the flip-flops directly.
+     - serious
+     - Shift holds both reset pins inactive by case analysis, and the tester holds them so; the
+       exception stays in functional mode only.
+     - Sign-off's timing, constrained and crossings checks in shift mode
+   * - R5
+     - The ECO re-routed a clock net on a router stop and still passed its freeze, the DEF scan for
+       broken wires had been reverted, and the macros and the supply grid were not checked.
+     - serious
+     - The ECO stops on a clock net, the DEF scan is back, ``[frozen] layers`` holds TopMetal1 and
+       TopVia1, and an own check compares the macros and every supply shape with the base.
+     - Sign-off's frozen check and own check ``check_frozen_layout`` in the ECO's sign-off; the ECO
+       run again on release 1.0's base gives its result exactly

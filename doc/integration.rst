@@ -16,14 +16,35 @@ asynchronously; each is synchronized in its own domain, and ``d2d_ready`` shows 
 of reset. After a core reset the engine is disabled until software writes ``COMMIT``, and beats in
 the first 512 cycles are not compared while the histogram banks are cleared.
 
-Port budgets
-------------
+Clock latency and port budgets
+------------------------------
 
-Input and output delays are counted from the mean clock arrival at the block's port registers, as in
-``constraints/ports_func.sdc``: pixels 3.5 ns in, results 3.9 ns out, die-to-die 4.7 ns each way, AXI
-7.0 ns each way on ``clk_ctrl``, scan half the period each way. The top's clock tree should deliver
-its clocks to the block's clock pins with the block's insertion delay in mind (planned 2.0 to
-2.5 ns), matching the sensor-interface and detector neighbours register to register.
+The port budgets are the neighbours' delays outside the block: pixels 3.5 ns in, results 3.9 ns out,
+die-to-die 4.7 ns each way, AXI 7.0 ns each way on ``clk_ctrl``, and scan half the period each way.
+They count from the clock arrival at the block's registers, so the block's insertion delay belongs to
+the block and the chip's clock tree should deliver ``clk_core`` and ``clk_ctrl`` to the block's clock
+pins at the same time as to the neighbours' registers.
+
+The mean clock latency from the clock pin to the register clock pins (SRAM macros and clock gates
+aside) is, in ns:
+
+========  ======  ========  ========
+revision  corner  clk_core  clk_ctrl
+========  ======  ========  ========
+base      slow    2.250     2.225
+base      fast    0.990     0.951
+ECO       slow    2.252     2.225
+ECO       fast    0.991     0.951
+========  ======  ========  ========
+
+These include the delay of the ``sg13g2_buf_4`` that the constraints assume as the clock pins' driver,
+9 to 55 ps of each figure. The sign-off timer counts a budget from one register near that mean, at its
+late arrival for setup and its early arrival for hold, which lie about 0.11 ns either side of the mean
+at the slow corner with the 5% derates. The delivered SDC files therefore give every port delay as a
+plain number against the clock port, the budget plus the reference register's arrival for an input and
+minus it for an output, and each file's header states the mean, the early and late arrival and the
+register. For example, the base's functional SDC at the slow corner has ``pix_sof`` at
+``-max 5.863`` (3.5 + 2.363) and ``-min 2.138``.
 
 Pins
 ----
@@ -49,10 +70,29 @@ Test
 
 Twelve scan chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 9 in ``clk_core`` and 10
 and 11 in ``clk_ctrl``, each at most about 600 flip-flops. In shift both clocks run at 40 ns with
-``scan_mode`` and ``scan_en`` high; ``scan_mode`` opens every clock gate while ``scan_en`` is high and
-makes the reset pins bypass the synchronizers. Both are low in functional operation. The shift mode's
-constraints hold ``scan_mode`` at 1 and time ``scan_en`` like every other shift input, with half the
-shift period outside the block.
+``scan_mode`` and ``scan_en`` high. ``scan_mode`` opens every clock gate while ``scan_en`` is high and
+makes the reset pins bypass the synchronizers, so the tester must hold ``rst_core_n`` and ``rst_ctrl_n``
+high (inactive) through shift. A release near a shift edge would let the flip-flops leave reset in
+different cycles. The shift constraints hold both reset pins at 1 and ``scan_mode`` at 1, and time
+``scan_en`` like every other shift input, with half the shift period outside the block. Both scan
+controls are low in functional operation.
+
+Antenna
+-------
+
+The abstract LEF gives every signal pin its antenna gate area and, where the block has some, its
+diffusion area, with the block's own wire area per layer, all from the final layout. The chip's antenna
+check must read these values, since without them it sees no gate behind the block's pins. Each
+die-to-die input ends on one 0.18 um2 gate with no diode inside the block. At the kit's cumulative
+ratio of 200, a top-level wire can put only about 33 um2 of metal (about 160 um at minimum width) on
+such a pin before it also joins its driver. A longer wire into a die-to-die pin needs a diode placed
+next to the pin, or must reach the pin on a layer no lower than the one on which it joins its driver.
+
+No input diode is added in the ECO revision. The base revision has none and is frozen, so the chip
+must protect these pins anyway, and a diode that the chip places just outside a pin protects the gate
+as well as one inside, since the block's own wire on each die-to-die pin is only about 2.8 um2. Diodes
+inside would also re-route every die-to-die port net and move the die-to-die input hold paths, the
+tightest hold endpoints of the ECO revision.
 
 Revisions
 ---------
@@ -65,18 +105,47 @@ skew) and tightens the maximum transition on the block's nets from 1.5 to 1.0 ns
 115 MHz with 260 ps of uncertainty.
 
 The ECO only resizes, adds and moves standard cells, within 4% of the base's instances, and routes the
-nets it changed again. The RTL, the logic, the ports and their pins, the outline, the macros, the supply
-grid and the clock tree are those of the base; its sign-off proves the netlist equivalent to the base's
-synthesized netlist and checks the frozen items against the base's database. The chip must re-read the
-ECO revision's GDS, netlist, Liberty models and SPEF. Its abstract LEF is unchanged in pins, outline and
-blockages, and its SDC files are the base's with the two limits above added.
+nets it changed again. Its sign-off proves the netlist equivalent to the base's synthesized netlist and
+checks against the base's final database, in its frozen check, the logic, the ports, their pins and
+their order, the outline, the clock tree's cells, places and sinks, and every wire, via and fill shape
+on TopMetal1 and TopVia1, which only the supply grid uses. The project's own
+``scripts/check_frozen_layout.py`` compares every macro (master, location, orientation, placement
+status) and every supply wire and via on all layers, the Metal5 straps included, with the base's.
+Neither check compares the clock nets' wires. They are kept because the ECO script never routes a
+clock net again: a router stop on a clock net, or a clock net written with a broken wire, ends the ECO
+with an error that names the net.
+
+The chip must re-read the ECO revision's GDS, netlist, Liberty models, SDC and SPEF. Its abstract LEF
+is unchanged in pins, outline and blockages, and its antenna data equals the base's, since the ECO
+touched no port net.
 
 Hand-off views
 --------------
 
-``make handoff`` gathers each revision's views in a folder of its own under ``build/handoff/``: GDS,
-abstract LEF, Liberty timing models at the slow and fast corners (each written in a session of its own,
-from the constraints without the port driving cell, so the chip's own driver is not counted twice), the
-final Verilog netlist, SPEF per corner and the SDC of each mode. Beside the ECO revision's views lie the
-ECO script and its equivalence proof. ``make signoff`` builds them for both revisions; the README gives
-the state of sign-off and the run that made them.
+``make handoff`` gathers each revision's views in a folder of its own under ``build/handoff/``:
+
+* GDS, the final Verilog netlist and the abstract LEF with antenna data;
+* Liberty timing models for the functional and the shift mode at the slow and fast corners;
+* one self-contained SDC per mode and corner, as described above;
+* SPEF per corner, the same files that sign-off times with;
+* the models' correlation with flat timing and the pins' antenna data, under ``reports/``;
+* beside the ECO revision's views, the ECO script and its equivalence proof.
+
+Each model is written in a session with one corner, from the constraints without the port driving cell
+and output load, so that the chip's own driver and load are not counted twice. Its setup and hold arcs
+carry the 5% derates, since a top derates a model's clock-to-output arcs but not its checks, and its
+input pins the slew of that driving cell. Each revision's sign-off compares the worst five input and
+output paths of each model, for setup and hold, with flat timing of the layout; in functional mode
+they agree within 5 ps. In the shift models ``s_axi_awaddr[4]`` is 15 to 22 ps pessimistic in setup
+and 16 to 20 ps optimistic in hold, because its 108 to 135 fF port net can only appear as one lumped
+pin capacitance (its hold slack is about 0.45 ns). The chip should time that pin and ``s_axi_awaddr[2]``
+from the netlist and SPEF where a few ps matter. The reset pins, timed only by a maximum delay without
+clock latency, are not represented in the models.
+
+Sign-off's slow and fast parasitics scale every capacitance by 1.12 and 0.88 from one nominal
+extraction and leave the resistance nominal, with the kit's via resistances; the delivered SPEF has
+exactly that. A chip that times with its own extraction corners should expect the block's
+resistance-dominated nets to differ from these files.
+
+``make signoff`` builds the views for both revisions, and the README gives the state of sign-off and
+the run that made them.

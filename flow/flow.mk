@@ -291,23 +291,48 @@ $(RESULTS)/final.gds: $(RESULTS)/final.odb flow/stream_gds.py scripts/render_gds
 	$(call run,layout_render,$(PYTHON_EXE) scripts/render_gds.py --gds $@ --top $(DESIGN) --out $(IMAGES)/layout.png \
 	  --title "$(DESIGN): final GDS of commit $$(git rev-parse --short HEAD)")
 
-# Hand-off views of a revision: abstract, timing models per corner from the constraints without the driving
-# cell, parasitics per corner, netlist, GDS and the constraints of each mode.
+# Hand-off views of a revision: abstract LEF with antenna data, timing models of both modes per corner, a
+# self-contained SDC per mode and corner (timed against the mode's own SDC, which it must equal), parasitics
+# per corner, netlist and GDS. Each corner and mode is a session of its own. The shift SDC lies beside the
+# functional one.
 # $(call revision_views,RESULTS,DESIGN NAME,FUNC SDC,SDC FILES)
+VIEW_SCRIPTS = flow/views.tcl flow/handoff_sdc.tcl flow/handoff_check.tcl flow/lef_antenna.py
 define revision_views
-$(1)/views/views.done: $(1)/final.gds flow/views.tcl $(4)
-	@mkdir -p $(1)/views/constraints $(1)/logs
+$(1)/views/views.done: $(1)/final.gds $$(VIEW_SCRIPTS) $(4)
+	@rm -rf $(1)/views
+	@mkdir -p $(1)/views/constraints $(1)/logs $(1)/reports
 	@echo "flow: views of $(1)"
 	@for corner in slow fast; do \
 	  if [ $$$$corner = slow ]; then libs="$$(LIB_SLOW) $$(SRAM_LIBS_SLOW)"; else libs="$$(LIB_FAST) $$(SRAM_LIBS_FAST)"; fi; \
-	  env VIEW_RESULTS=$(1) VIEW_NAME=$(2) VIEW_SDC=$(3) VIEW_CORNER=$$$$corner VIEW_LIBS="$$$$libs" TMPDIR=/tmp \
-	    timeout $$(TIMEOUT) $$(OPENROAD_TCL) flow/views.tcl > $(1)/logs/views_$$$$corner.log 2>&1 \
-	    || { tail -25 $(1)/logs/views_$$$$corner.log; echo "flow: views of $(1) failed"; exit 1; }; \
+	  for mode in func shift; do \
+	    sdc=$(dir $(3))$$$$mode.sdc; name=$(2); abstract=1; \
+	    if [ $$$$mode = shift ]; then name=$(2)_shift; abstract=0; fi; \
+	    log=$(1)/logs/views_$$$${mode}_$$$$corner.log; \
+	    env TMPDIR=/tmp VIEW_RESULTS=$(1) VIEW_NAME=$$$$name VIEW_SDC=$$$$sdc VIEW_ABSTRACT=$$$$abstract VIEW_CORNER=$$$$corner \
+	      VIEW_LIBS="$$$$libs" timeout $$(TIMEOUT) $$(OPENROAD_TCL) flow/views.tcl > $$$$log 2>&1 \
+	      || { tail -25 $$$$log; echo "flow: $$$$mode model of $(1) failed"; exit 1; }; \
+	    handoff=$(1)/views/constraints/$(2)_$$$${mode}_$$$$corner.sdc; log=$(1)/logs/handoff_sdc_$$$${mode}_$$$$corner.log; \
+	    env TMPDIR=/tmp VIEW_RESULTS=$(1) VIEW_NAME=$(2) VIEW_MODE=$$$$mode VIEW_SDC=$$$$sdc VIEW_CORNER=$$$$corner \
+	      VIEW_LIBS="$$$$libs" VIEW_OUTPUT=$$$$handoff timeout $$(TIMEOUT) $$(OPENROAD_TCL) flow/handoff_sdc.tcl > $$$$log 2>&1 \
+	      || { tail -25 $$$$log; echo "flow: hand-off SDC of $(1) failed"; exit 1; }; \
+	    original=$(1)/reports/handoff_$$$${mode}_$$$${corner}_original.txt; log=$(1)/logs/handoff_original_$$$${mode}_$$$$corner.log; \
+	    env TMPDIR=/tmp CHECK_RESULTS=$(1) CHECK_CORNER=$$$$corner CHECK_LIBS="$$$$libs" CHECK_SDC=$$$$sdc \
+	      CHECK_REPORT=$$$$original timeout $$(TIMEOUT) $$(OPENROAD_TCL) flow/handoff_check.tcl > $$$$log 2>&1 \
+	      || { tail -25 $$$$log; echo "flow: timing of $$$$sdc failed"; exit 1; }; \
+	    log=$(1)/logs/handoff_check_$$$${mode}_$$$$corner.log; \
+	    env TMPDIR=/tmp CHECK_RESULTS=$(1) CHECK_CORNER=$$$$corner CHECK_LIBS="$$$$libs" CHECK_SDC=$$$$handoff \
+	      CHECK_REPORT=$(1)/reports/handoff_$$$${mode}_$$$$corner.txt CHECK_AGAINST=$$$$original \
+	      timeout $$(TIMEOUT) $$(OPENROAD_TCL) flow/handoff_check.tcl > $$$$log 2>&1 \
+	      || { grep -v '^\[' $$$$log | tail -15; echo "flow: hand-off SDC of $(1) does not time like $$$$sdc"; exit 1; }; \
+	  done; \
 	done
+	@timeout $$(TIMEOUT) $$(OPENROAD_PYTHON) flow/lef_antenna.py --db $(1)/final.odb --lef $(1)/views/$(2).lef \
+	  --out $(1)/views/$(2)_antenna.lef --report $(1)/reports/lef_antenna.txt > $(1)/logs/lef_antenna.log 2>&1 \
+	  || { tail -25 $(1)/logs/lef_antenna.log; echo "flow: antenna data of $(1) failed"; exit 1; }
+	@mv $(1)/views/$(2)_antenna.lef $(1)/views/$(2).lef
 	@cp $(1)/final.v $(1)/views/$(2).v
 	@cp $(1)/final.gds $(1)/views/$(2).gds
 	@for corner in slow fast; do cp $(1)/final_$$$$corner.spef $(1)/views/$(2)_$$$$corner.spef; done
-	@cp --parents $(4) $(1)/views/constraints/
 	@touch $$@
 endef
 $(eval $(call revision_views,$(RESULTS),$(DESIGN),constraints/func.sdc,$(SDC_FILES)))
@@ -315,8 +340,9 @@ views: $(RESULTS)/views/views.done
 
 # Sign-off of a revision from a clean checkout: the sign-off command, then the project's own checks, each with
 # a line in own_checks.txt. Every check runs; the revision's status file holds 0 only if all passed.
-# $(call revision_signoff,CONFIG,RESULTS,SIGNOFF OUT,FUNC SDC,THREADS)
-OWN_CHECKS = scan_shift_sim four_state_sim check_floorplan clock_report hold_share reset_clear_timing
+# $(call revision_signoff,CONFIG,RESULTS,SIGNOFF OUT,FUNC SDC,THREADS,EXTRA CHECKS)
+OWN_CHECKS = scan_shift_sim four_state_sim check_floorplan clock_report hold_share reset_clear_timing \
+  spef_compare lef_antenna model_correlation
 SIGNOFF_JOBS ?= 6
 # --record renews the revision's rows of runs/signoff.csv, for the run of record
 SIGNOFF_ARGS ?=
@@ -326,7 +352,7 @@ define revision_signoff
 	signoff run $(1) -j $(5) $(SIGNOFF_ARGS) --out $(3) > $$results/logs/signoff.log 2>&1 || status=1; \
 	tail -3 $$results/logs/signoff.log; \
 	: > $$results/reports/own_checks.txt; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(6); do \
 	  case $$check in \
 	    scan_shift_sim) command="$(PYTHON) scripts/scan_shift_sim.py --netlist $$results/final.v \
 	      --chains $(RESULTS)/reports/scan_chains.json --work $$results/scan_shift --threads $(5)";; \
@@ -338,6 +364,17 @@ define revision_signoff
 	    hold_share) command="$(OPENROAD_PYTHON) scripts/hold_share.py --db $$results/final.odb";; \
 	    reset_clear_timing) command="$(OPENROAD_PYTHON) scripts/reset_clear_timing.py --db $$results/final.odb \
 	      --sdc $(4) --spef $$results/final_{corner}.spef --report $$results/reports/reset_clear_timing.txt";; \
+	    spef_compare) command="$(PYTHON) scripts/spef_compare.py \
+	      $$(ls $$results/views/*_slow.spef)=$(3)/parasitics/slow_1p08V_125C.spef \
+	      $$(ls $$results/views/*_fast.spef)=$(3)/parasitics/fast_1p32V_m40C.spef";; \
+	    lef_antenna) command="$(OPENROAD_PYTHON) scripts/check_lef_antenna.py --db $$results/final.odb \
+	      --lef $$(ls $$results/views/*.lef)";; \
+	    check_frozen_layout) command="$(OPENROAD_PYTHON) scripts/check_frozen_layout.py \
+	      --base $(ECO_BASE)/final.odb --eco $$results/final.odb";; \
+	    model_correlation) command="$(PYTHON) scripts/model_correlation.py --build $$(dirname $$results) \
+	      --revisions $$(basename $$results) --work $$results/model_correlation --threads 2 \
+	      --signoff $$(basename $$results)=$(3) --report $$results/reports/model_correlation.txt";; \
+	    *) command="false";; \
 	  esac; \
 	  echo "flow: $$check on $$results"; \
 	  if $(FLOW_ENV) timeout $(TIMEOUT) $$command > $$results/logs/$$check.log 2>&1; then \

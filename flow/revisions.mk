@@ -3,10 +3,11 @@
 $(eval $(call revision_views,$(ECO_RESULTS),$(ECO_DESIGN),eco/constraints/func.sdc,$(SDC_FILES) $(ECO_SDC_FILES)))
 
 signoff-eco: $(ECO_RESULTS)/views/views.done eco-power-sources
-	$(call revision_signoff,$(ECO_CONFIG),$(ECO_RESULTS),build/signoff/$(ECO_DESIGN),eco/constraints/func.sdc,$(SIGNOFF_JOBS))
+	$(call revision_signoff,$(ECO_CONFIG),$(ECO_RESULTS),build/signoff/$(ECO_DESIGN),eco/constraints/func.sdc,$(SIGNOFF_JOBS),check_frozen_layout)
 
-# Each revision's views in a folder of its own; beside the ECO revision's, the ECO script and its equivalence
-# proof (the equiv, rtl and frozen checks of its sign-off run), which must have passed
+# Each revision's views in a folder of its own, with the models' correlation against flat timing and the pins'
+# antenna data; beside the ECO revision's, the ECO script and its equivalence proof (the equiv, rtl and frozen
+# checks of its sign-off run), which must have passed
 HANDOFF ?= build/handoff
 ECO_SIGNOFF_REPORT = build/signoff/$(ECO_DESIGN)/report.json
 handoff: $(RESULTS)/views/views.done $(ECO_RESULTS)/views/views.done
@@ -15,6 +16,11 @@ handoff: $(RESULTS)/views/views.done $(ECO_RESULTS)/views/views.done
 	@cp -r $(RESULTS)/views $(HANDOFF)/$(DESIGN)
 	@cp -r $(ECO_RESULTS)/views/. $(HANDOFF)/$(ECO_DESIGN)/
 	@cp eco/eco.tcl eco/eco.mk $(HANDOFF)/$(ECO_DESIGN)/eco/
+	@for results in $(RESULTS) $(ECO_RESULTS); do \
+	  mkdir -p $(HANDOFF)/$$(basename $$results)/reports; \
+	  cp $$results/reports/model_correlation.txt $$results/reports/lef_antenna.txt \
+	    $(HANDOFF)/$$(basename $$results)/reports/ || exit 1; \
+	done
 	@$(PYTHON) scripts/equivalence_proof.py --report $(ECO_SIGNOFF_REPORT) \
 	  --out $(HANDOFF)/$(ECO_DESIGN)/eco/equivalence.txt
 	@echo "flow: hand-off views in $(HANDOFF)"; ls $(HANDOFF)/*
