@@ -26,7 +26,7 @@ the block and the chip's clock tree should deliver ``clk_core`` and ``clk_ctrl``
 pins at the same time as to the neighbours' registers.
 
 The mean clock latency from the clock pin to the register clock pins (SRAM macros and clock gates
-aside) is, in ns:
+aside) is, in ns, as sign-off measured it in the run of record of release 1.0.1:
 
 ========  ======  ========  ========
 revision  corner  clk_core  clk_ctrl

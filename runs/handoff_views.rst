@@ -10,8 +10,8 @@ and the port hold difference that the ECO's own timing showed. The antenna data 
 
 Unless a line says otherwise, the figures come from release 1.0's build (base flow e620c7c, ECO script
 60991ee, one clean clone), read with the scripts named in each section. The layout is not changed by
-any of this, so the run of record of 1.0.1 rebuilds the same databases, and its figures are in the
-README.
+any of this, so the run of record of 1.0.1 (``runs/signoff_clean_0803366.rst``) rebuilt the same
+databases and reproduced these figures, the correlation rows among them.
 
 Self-contained SDC
 ------------------

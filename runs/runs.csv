@@ -35,3 +35,5 @@ closure_r4,2026-12-20,2c28bb2+,signoff,0.170,0.000,-0.018,0,-,-
 closure_r5,2026-12-20,5ca6e17,signoff,0.170,0.000,-0.017,0,-,-
 release_e620c7c,2026-12-20,e620c7c,signoff,0.101,0.000,0.010,0,0,717107
 release_eco_60991ee,2026-12-20,60991ee,signoff,0.101,0.000,0.029,0,0,719386
+release_0803366,2026-12-20,0803366,signoff,0.101,0.000,0.010,0,0,717107
+release_eco_0803366,2026-12-20,0803366,signoff,0.101,0.000,0.029,0,0,719386

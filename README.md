@@ -8,44 +8,62 @@ difference feed a threshold unit that sets the next frame's eight segment thresh
 the die-to-die thresholds of a neighbouring engine. It is built flat in IHP SG13G2 at 115 MHz, with
 six single-port and four two-port SRAM macros and an AXI4-Lite control port.
 
-![final GDS of the base revision, release 1.0 (commit e620c7c): SRAM macros grey, Metal5 and TopMetal1 straps, signal routing on Metal2 to Metal5](runs/layout.png)
+![final GDS of the base revision, release 1.0.1 (commit 0803366): SRAM macros grey, Metal5 and TopMetal1 straps, signal routing on Metal2 to Metal5](runs/layout.png)
 
 The specification, with floorplan and clocking, is [doc/specification.rst](doc/specification.rst);
 ports and registers are in [doc/interface.rst](doc/interface.rst), integration notes for both
 revisions in [doc/integration.rst](doc/integration.rst), and the design review's findings and their
 tests in [doc/design_review.rst](doc/design_review.rst).
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is the flow, constraints and ECO script of commit 60991ee; the commits after it add only
-the run's records and documents (an ECO script change made while the run went on is reverted, so both
-revisions build from the files of 60991ee). Its run of record is one `make signoff SIGNOFF_ARGS=--record`
-in a clean clone ([runs/signoff_clean_e620c7c.rst](runs/signoff_clean_e620c7c.rst)), which built and signed
-off both revisions:
+Release 1.0.1 is commit 0803366. Its run of record is one `make signoff SIGNOFF_ARGS=--record` in one
+clean clone of that commit, with the locked limits beside it
+([runs/signoff_clean_0803366.rst](runs/signoff_clean_0803366.rst)). Both revisions end in `SIGNOFF PASS`
+(29 checks for sat_engine, 30 for sat_engine_eco, the lock check among them), and every project check
+passes but one, the model correlation of the shift-mode models, which stands in
+[signoff/pending](signoff/pending) with its figure.
 
-- **sat_engine**, the base revision for the engineering samples: `SIGNOFF PASS`, 28 checks, DRC and
-  LVS among them, and every project check passes. Its flow is frozen at e620c7c, and its final
-  database is the start of the ECO.
-- **sat_engine_eco**, the qualification stepping (hold uncertainty 60 ps, maximum transition 1.0 ns),
-  built by the ECO script on the base's final database ([runs/eco.rst](runs/eco.rst)): `SIGNOFF PASS`, 29 checks with DRC, LVS, the equivalence proof
-  against the base and the frozen items, and every project check passes. The ECO changed 0.56% of the
-  instances, within its 4% budget.
+The layout of both revisions is that of release 1.0: the base rebuilt to the same DEF, netlist and
+parasitics byte for byte, and the ECO to the same cell changes. What changed is what a chip team reads:
 
-The run was made in one clean clone. It was fast-forwarded twice while it ran, each time to a commit that
-changed only what had not yet run: to e620c7c at the base's post-route stage (every earlier stage kept its
-content stamp), and to 60991ee for the ECO's hold margin after the first ECO sign-off found two port
-paths 2 ps short of hold; the ECO and its sign-off then ran again on the same base database. The run
-record says what ran where. Nothing is on the pending list ([signoff/pending](signoff/pending)). The figures of both
-revisions are recorded in [runs/signoff.csv](runs/signoff.csv), and the closure of the base is
-recorded in [runs/closure.rst](runs/closure.rst). The RTL is frozen ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)),
-with one change after the freeze from the second review of the plan (26656c1).
+- **Constraints.** Each revision hands off one self-contained SDC per mode and corner, written from the
+  final database with plain port delays against the clock ports, and timed against the mode's own SDC
+  within 1 ps. The integration notes give the mean clock latency at each corner.
+- **Models and parasitics.** The Liberty models carry derated setup and hold arcs, leave out the output
+  load and use the ports' real slew; a shift-mode model is added. In functional mode they agree with
+  flat timing within 5 ps on the worst five paths of every group; in shift mode one AXI pin misses by
+  15 to 22 ps. The delivered SPEF equals sign-off's. The ECO's optimistic port hold is traced to its
+  SDC being read before the SPEF ([runs/handoff_views.rst](runs/handoff_views.rst)).
+- **Antenna.** The abstract LEF carries each pin's gate, diffusion and wire area
+  ([runs/lef_antenna.rst](runs/lef_antenna.rst)); no input diode is added.
+- **Reset pins in shift.** Shift mode holds both reset pins inactive by case analysis, so the
+  functional exception no longer removes the recovery and removal checks there.
+- **The ECO's freeze.** The ECO script stops on a clock net instead of routing it again and scans its
+  DEF for broken wires; sign-off holds TopMetal1 and TopVia1, and an own check the macros and the supply
+  wires.
+
+Release 1.0 (flow of e620c7c, ECO of 60991ee, [runs/signoff_clean_e620c7c.rst](runs/signoff_clean_e620c7c.rst))
+stays in history. The closure of the base is recorded in [runs/closure.rst](runs/closure.rst), the ECO
+in [runs/eco.rst](runs/eco.rst), and the RTL freeze in [runs/rtl_freeze.rst](runs/rtl_freeze.rst).
+
+## Speed grade sat_engine_125 (release 1.1, not signed off)
+
+sat_engine_125 is the 125 MHz grade of the same design: the same function, ports, pins, macros,
+outline and 10-cycle latency, closed with `clk_core` at 8.0 ns under the qualification stepping's
+rules, with the locked limits in `signoff/sat_engine_125.limits.toml`. It is not signed off yet and has
+no run of record. Release 1.0's routed base misses 8.0 ns by 0.595 ns, nearly all of it in the
+histogram's count increment ([runs/grade_125_paths.rst](runs/grade_125_paths.rst)). The grade's own
+histogram module builds that increment as a carry prefix; its RTL passes the locked bench at 8.0 ns,
+with 99.2% line coverage and 26 of 30 mutants caught (19 of 20 in control), which CI checks. Its trial
+flow runs in its own build folder; the state of that trial is in the grade's run records.
 
 ## Targets
 
-Every figure below is from the run of record named above (base built at e620c7c, ECO at 60991ee), by
-sign-off or by the project's own scripts in `scripts/`. The limits are the specification's; the ECO's
-sign-off configuration holds the base's limits with its own 60 ps of hold uncertainty first, and its
-SDC sets the 1.0 ns transition limit.
+Every figure below is from the run of record of release 1.0.1 (commit 0803366), by sign-off or by the
+project's own scripts in `scripts/`; the base's figures equal release 1.0's. The limits are the
+specification's; the ECO's sign-off configuration holds the base's limits with its own 60 ps of hold
+uncertainty first, and its SDC sets the 1.0 ns transition limit.
 
 | target | limit | sat_engine | sat_engine_eco |
 |---|---|---|---|
@@ -76,17 +94,24 @@ SDC sets the 1.0 ns transition limit.
 | structure | no undriven net | pass | pass |
 | ECO changed instances | at most 4% | - | 0.56% (205 added, 36 resized, 13 moved, of 45,739 placed cells) |
 | ECO equivalence to the base | equiv, rtl, frozen logic | - | equiv pass, rtl pass, frozen pass |
+| ECO freeze of the grid and macros | TopMetal1, TopVia1; macros and supply wires | - | frozen layers pass; own check pass (10 macros, 68,463 supply shapes) |
+| hand-off SDC against the mode's own | within 1 ps, each mode and corner | pass | pass |
+| models against flat timing | worst five paths within 5 ps | functional pass; shift miss, 15 to 22 ps (pending) | the same |
+| delivered SPEF | equal to sign-off's | pass | pass |
+| antenna data in the LEF | every signal pin | pass, 248 pins | pass, 248 pins |
+| lock | locked files unchanged | pass | pass |
 
 The design is flat, so the sign-off command's timing is already flat timing. The four-state simulation
 runs on the synthesized netlist, because Icarus Verilog 13 rejects a construct of the RTL (a variable
 index into a packed array member of a packed structure, in the register file); the ECO leaves that
 netlist's logic as it is, which its equivalence proof shows. Each script of the project's own was seen
-to fail once on a bad input; the run records say how. Sign-off's lock check reads the locked limits
-beside the repository and had none beside the clean clone (N/A); it passed in the working tree.
+to fail once on a bad input; the run records say how.
 
-The starting figures of the ECO on the base, from `make eco-start-figures`: setup +0.101 ns, 147 pins
-over 1.0 ns of transition at the slow corner (worst 1.149 ns) and none at the fast one, and 11 hold
-endpoints under 20 ps at the fast corner (none at the slow one).
+The one open item is the shift-mode models' correlation: `s_axi_awaddr[4]` reads 15 to 22 ps
+pessimistic in setup against flat timing, because its 108 to 135 fF port net can only appear as a
+lumped pin capacitance, and it stands in [signoff/pending](signoff/pending). Sign-off itself passes
+both revisions, so the release is signed off by the command, with that model caveat stated in the
+integration notes.
 
 ## Tools
 
@@ -113,11 +138,16 @@ checks on each (listed in `build/<revision>/reports/own_checks.txt`); `make hand
 revisions' views in `build/handoff/`. `SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, the
 figures that sign-off's record check compares with, and the file is committed with the run.
 
+`make handoff` also writes, under each revision's `reports/`, the models' correlation with flat timing
+and the pins' antenna data. `make rtl-checks-125`, part of `make test`, runs the same RTL checks on the
+125 MHz grade.
+
 Other targets: `make cases` regenerates the bench's test cases from the model; `make synth`,
 `make floorplan`, `make pdn`, `make place`, `make scan`, `make cts`, `make route`, `make post_route`,
 `make final`, `make gds` and `make views` run the base flow stage by stage into `build/sat_engine/`
 (each stage reruns only when the content of its inputs changes); `make eco` runs the ECO script into
 `build/sat_engine_eco/`; `make eco-start-figures` gives the ECO's starting figures on the base.
+`make -f flow/sat_engine_125.mk STAGE` runs the grade's flow into `build/sat_engine_125/`.
 `scripts/power_sources.py` regenerates the power feed points of both sign-off configurations when the
 grid changes. `build/` may be a link to a cache folder; nothing under it is committed.
 
@@ -125,14 +155,14 @@ grid changes. `build/` may be a link to a cache folder; nothing under it is comm
 
 | folder | contents |
 |---|---|
-| rtl/ | SystemVerilog, one module per file; `sat_engine.sv` is the top |
+| rtl/ | SystemVerilog, one module per file; `sat_engine.sv` is the top; `rtl/sat_engine_125/` holds the grade's own modules |
 | tb/ | self-checking top-level testbench |
 | model/ | Python reference model, test case generator and the model's tests |
 | tests/cases/ | generated test cases (command and expected streams) |
-| constraints/ | SDC by mode (func, shift) and by clock and interface; `flow.sdc` for the layout flow |
-| flow/ | synthesis, floorplan, macro and pin placement, power grid, placement, scan, clock tree, routing, post-route repair, GDS and view scripts |
+| constraints/ | SDC by mode (func, shift) and by clock and interface; `flow.sdc` for the layout flow; `constraints/sat_engine_125/` for the grade |
+| flow/ | synthesis, floorplan, macro and pin placement, power grid, placement, scan, clock tree, routing, post-route repair, GDS, view, hand-off SDC and antenna scripts; `sat_engine_125.mk` and `flow/sat_engine_125/` for the grade |
 | eco/ | the ECO script, its make rules and the qualification stepping's constraints |
-| scripts/ | the project's own checks (floorplan, scan shift, four-state simulation, clock tree, hold-cell share, reset timing through clear arcs), the ECO's starting figures and equivalence proof, the GDS picture and the generator of sign-off's power feed points |
-| signoff/ | sign-off configurations of both revisions, locked limits and the pending list |
+| scripts/ | the project's own checks (floorplan, scan shift, four-state simulation, clock tree, hold-cell share, reset timing through clear arcs, SPEF against sign-off's, LEF antenna data, model correlation, the ECO's macros and grid), the ECO's starting figures and equivalence proof, the GDS picture and the generator of sign-off's power feed points |
+| signoff/ | sign-off configurations of both revisions and the grade, locked limits and the pending list |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run table, run records and layout pictures |
