@@ -20,8 +20,9 @@ IMAGES ?= $(RESULTS)
 
 include flow/flow.mk
 
-# Grade-own placement, scan and clock balance scripts. These rules replace the base's recipes for the three
-# stages, so make warns that it overrides them; every other stage runs the base's scripts.
+# Grade-own scripts of placement, scan, clock balance, global routing and post-route repair. These rules
+# replace the base's recipes for those stages, so make warns that it overrides them; every other stage runs
+# the base's scripts.
 # Placement: the SRAM capture flops are put in front of their DOUT pins ahead of legalization
 $(RESULTS)/placed.inputs: $(RESULTS)/global_place.odb flow-force
 	@$(STAMP) $@ $(RESULTS)/global_place.odb flow/setup.tcl flow/metrics.tcl flow/sat_engine_125/place.tcl \
@@ -68,3 +69,32 @@ $(RESULTS)/cts.odb: $(RESULTS)/cts.inputs
 	$(call run,cts,$(OPENROAD_TCL) flow/cts.tcl)
 	$(call run,clock_balance,$(OPENROAD_TCL) flow/sat_engine_125/clock_balance.tcl)
 	$(call run,cts_repair,$(OPENROAD_TCL) flow/cts_repair.tcl)
+
+# Global routing: SRAM inputs short of hold get their own delay cell ahead of hold repair
+$(RESULTS)/global_route.inputs: $(RESULTS)/cts.odb flow-force
+	@$(STAMP) $@ $(RESULTS)/cts.odb flow/setup.tcl flow/metrics.tcl flow/sat_engine_125/global_route.tcl $(SDC_FILES) \
+	  $(KIT_VIEWS) --var CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) --var "ROUTING_ADJUSTMENTS=$(ROUTING_ADJUSTMENTS)" \
+	  --var "FILL_CELLS=$(FILL_CELLS)" --var HOLD_MARGIN=$(HOLD_MARGIN) --var SETUP_MARGIN=$(SETUP_MARGIN) \
+	  --var FLOW_SDC=$(FLOW_SDC) --var "PLACE_DONT_USE=$(PLACE_DONT_USE)" --var SLEW_MARGIN=$(SLEW_MARGIN) \
+	  --var CAP_MARGIN=$(CAP_MARGIN) --var ANTENNA_MARGIN=$(ANTENNA_MARGIN) --var HOLD_DELAY_CELL=$(HOLD_DELAY_CELL) \
+	  --var SRAM_HOLD_SETUP_ROOM=$(SRAM_HOLD_SETUP_ROOM)
+
+$(RESULTS)/global_route.odb: $(RESULTS)/global_route.inputs
+	$(call run,global_route,$(OPENROAD_TCL) flow/sat_engine_125/global_route.tcl)
+
+# Post-route repair: an SRAM input already below zero gets the tree stage's delay cell
+$(RESULTS)/post_route.inputs: $(RESULTS)/routed.odb flow-force
+	@$(STAMP) $@ $(RESULTS)/routed.odb flow/setup.tcl flow/metrics.tcl flow/extract.tcl flow/sat_engine_125/post_route.tcl \
+	  flow/clock_cells.tcl $(SDC_FILES) $(KIT_VIEWS) $(RCX_RULES) --var CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) \
+	  --var "ROUTING_ADJUSTMENTS=$(ROUTING_ADJUSTMENTS)" --var "FILL_CELLS=$(FILL_CELLS)" --var FLOW_SDC=$(FLOW_SDC) \
+	  --var "PLACE_DONT_USE=$(PLACE_DONT_USE)" --var SLEW_MARGIN=$(SLEW_MARGIN) \
+	  --var CAP_MARGIN=$(CAP_MARGIN) --var POST_ROUTE_SETUP_MARGIN=$(POST_ROUTE_SETUP_MARGIN) \
+	  --var POST_ROUTE_HOLD_MARGIN=$(POST_ROUTE_HOLD_MARGIN) --var POST_ROUTE_ANTENNA_ROUNDS=$(POST_ROUTE_ANTENNA_ROUNDS) \
+	  --var POST_ROUTE_HOLD_CELL=$(POST_ROUTE_HOLD_CELL) --var POST_ROUTE_SRAM_HOLD_MARGIN=$(POST_ROUTE_SRAM_HOLD_MARGIN) \
+	  --var SRAM_HOLD_SETUP_ROOM=$(SRAM_HOLD_SETUP_ROOM) --var HOLD_DELAY_CELL=$(HOLD_DELAY_CELL) \
+	  --var ANTENNA_MARGIN=$(ANTENNA_MARGIN)
+
+$(RESULTS)/post_route.odb: $(RESULTS)/post_route.inputs
+	$(call run,extract_routed,env EXTRACT_STAGE=routed $(OPENROAD_TCL) flow/extract.tcl)
+	$(call run,post_route,env POST_ROUTE_START=routed POST_ROUTE_OUTPUT=post_route $(OPENROAD_TCL) \
+	  flow/sat_engine_125/post_route.tcl)
