@@ -37,3 +37,20 @@ release_e620c7c,2026-12-20,e620c7c,signoff,0.101,0.000,0.010,0,0,717107
 release_eco_60991ee,2026-12-20,60991ee,signoff,0.101,0.000,0.029,0,0,719386
 release_0803366,2026-12-20,0803366,signoff,0.101,0.000,0.010,0,0,717107
 release_eco_0803366,2026-12-20,0803366,signoff,0.101,0.000,0.029,0,0,719386
+grade125_r0,2026-12-20,2ba32db,placed,0.309,0.000,-0.145,-,-,640844
+grade125_r0,2026-12-20,2ba32db,cts,0.054,0.000,0.044,-,-,706424
+grade125_r1,2026-12-20,2ba32db+,placed,0.405,0.000,-0.145,-,-,640607
+grade125_r1,2026-12-20,2ba32db+,cts,0.165,0.000,0.043,-,-,707059
+grade125_r1,2026-12-20,2ba32db+,global_route,-0.062,-0.132,0.030,0,-,709839
+grade125_r2,2026-12-20,3a91b83,placed,0.449,0.000,-0.145,-,-,640607
+grade125_r2,2026-12-20,3a91b83,cts,0.329,0.000,0.045,-,-,705765
+grade125_r2,2026-12-20,3a91b83,global_route,-0.075,-0.263,0.022,0,-,709360
+grade125_r2,2026-12-20,3a91b83,routed,0.212,0.000,-0.043,0,0,709360
+grade125_r2,2026-12-20,3a91b83,final,0.032,0.000,0.020,0,0,708249
+grade125_r2,2026-12-20,3a91b83,signoff,0.032,0.000,0.013,0,-,-
+grade125_r3,2026-12-20,3a91b83+,global_route,-0.075,-0.246,0.010,0,-,709314
+grade125_r3,2026-12-20,3a91b83+,routed,0.255,0.000,-0.070,0,0,709314
+grade125_r3,2026-12-20,3a91b83+,final,0.251,0.000,0.001,0,0,708988
+grade125_r3,2026-12-20,3a91b83+,signoff,0.251,0.000,0.001,0,-,-
+grade125_r4,2026-12-20,64b7df7,final,0.251,0.000,0.020,0,0,709020
+grade125_r4,2026-12-20,64b7df7,signoff,0.251,0.000,0.011,0,-,-
