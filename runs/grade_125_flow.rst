@@ -233,7 +233,9 @@ hold cells                             1.88% of 709,020 um2 (778 dlygate4sd3, 45
 The clock figures are ``scripts/clock_report.py`` on the final database with its slow-corner parasitics
 and constraints/sat_engine_125/func.sdc, the hold share ``scripts/hold_share.py``; both passed, as they
 did on r2 and r3. Shift mode passed every check too (setup +12.1 ns, hold +0.011 ns). The timing group
-passed on r2 and r3 as well, with the figures in the table above.
+passed on r2 and r3 as well, with the figures in the table above. ``scripts/check_floorplan.py`` passes
+on r4's placed and final databases (no cell inside a macro halo, outline as frozen, every flop a scan
+flop).
 
 Stage times at 4 threads: placement to the tree 3.5 minutes, global routing 8 minutes (17 in r3, whose
 66 cell insertions each re-timed the design), detailed routing 17 to 20 minutes, extraction and the
