@@ -8,7 +8,9 @@ net is a feed point. The points replace the [power] sources between the marker l
 configuration named, the base's and the ECO revision's, which share the grid:
 
     openroad -python scripts/power_sources.py --db build/sat_engine/pdn.odb --write signoff/sat_engine.toml \
-        --write signoff/sat_engine_eco.toml
+        --write signoff/sat_engine_eco.toml --write signoff/sat_engine_125.toml
+
+The 125 MHz grade keeps the base's outline and grid, so its points are the same.
 """
 import argparse
 import os
