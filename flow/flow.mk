@@ -335,7 +335,9 @@ $(1)/views/views.done: $(1)/final.gds $$(VIEW_SCRIPTS) $(4)
 	@for corner in slow fast; do cp $(1)/final_$$$$corner.spef $(1)/views/$(2)_$$$$corner.spef; done
 	@touch $$@
 endef
-$(eval $(call revision_views,$(RESULTS),$(DESIGN),constraints/func.sdc,$(SDC_FILES)))
+VIEW_NAME ?= $(DESIGN)
+VIEW_FUNC_SDC ?= constraints/func.sdc
+$(eval $(call revision_views,$(RESULTS),$(VIEW_NAME),$(VIEW_FUNC_SDC),$(SDC_FILES)))
 views: $(RESULTS)/views/views.done
 
 # Sign-off of a revision from a clean checkout: the sign-off command, then the project's own checks, each with
@@ -387,18 +389,24 @@ define revision_signoff
 	echo $$status > $$results/signoff.status
 endef
 
-.PHONY: signoff signoff-base signoff-eco handoff
+.PHONY: signoff signoff-base signoff-eco signoff-grade handoff
 signoff-base: $(RESULTS)/views/views.done
 	$(call revision_signoff,$(SIGNOFF_CONFIG),$(RESULTS),build/signoff/full,constraints/func.sdc,$(SIGNOFF_JOBS))
 
-# Both revisions: the ECO revision is built from the base's final database while the base is signed off.
-# The four-state simulation runs on the synthesized netlist for both, since the ECO leaves the logic as it is
-# (its equivalence proof is part of its sign-off).
+# The 125 MHz grade from its own flow settings and build folder, at the thread count of its trial runs
+GRADE_RESULTS ?= build/sat_engine_125
+GRADE_THREADS ?= 4
+signoff-grade:
+	@$(MAKE) --no-print-directory -f flow/sat_engine_125.mk signoff-125 RESULTS=$(GRADE_RESULTS) THREADS=$(GRADE_THREADS)
+
+# Both revisions and the grade: the ECO revision is built from the base's final database while the base is
+# signed off, and the grade alongside. The four-state simulation runs on the synthesized netlist for both
+# revisions, since the ECO leaves the logic as it is (its equivalence proof is part of its sign-off).
 signoff:
-	@rm -f $(RESULTS)/signoff.status $(ECO_RESULTS)/signoff.status
-	@$(MAKE) --no-print-directory -j2 signoff-base signoff-eco
+	@rm -f $(RESULTS)/signoff.status $(ECO_RESULTS)/signoff.status $(GRADE_RESULTS)/signoff.status
+	@$(MAKE) --no-print-directory -j3 signoff-base signoff-eco signoff-grade
 	@$(MAKE) --no-print-directory handoff
-	@for results in $(RESULTS) $(ECO_RESULTS); do \
+	@for results in $(RESULTS) $(ECO_RESULTS) $(GRADE_RESULTS); do \
 	  if [ "$$(cat $$results/signoff.status 2>/dev/null)" != 0 ]; then \
 	    echo "flow: sign-off of $$results is not clean"; failed=1; fi; \
 	done; exit $${failed:-0}

@@ -18,7 +18,18 @@ CHECK_SDC_FILES ?= $(FLOW_SDC) constraints/sat_engine_125/func.sdc constraints/s
 # Layout pictures stay in the build folder, so the base's pictures in runs/ are never touched
 IMAGES ?= $(RESULTS)
 
+# Hand-off views under the grade's name, from its own mode SDC files
+VIEW_NAME ?= sat_engine_125
+VIEW_FUNC_SDC ?= constraints/sat_engine_125/func.sdc
+
 include flow/flow.mk
+
+# Sign-off of the grade with the project's own checks, on this build folder
+GRADE_CONFIG ?= signoff/sat_engine_125.toml
+.PHONY: signoff-125
+signoff-125: override SIGNOFF_ARGS += -D build=$(RESULTS)
+signoff-125: $(RESULTS)/views/views.done
+	$(call revision_signoff,$(GRADE_CONFIG),$(RESULTS),build/signoff/sat_engine_125,$(VIEW_FUNC_SDC),$(SIGNOFF_JOBS))
 
 # Grade-own scripts of placement, scan, clock balance, global routing and post-route repair. These rules
 # replace the base's recipes for those stages, so make warns that it overrides them; every other stage runs
