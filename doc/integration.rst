@@ -149,3 +149,19 @@ resistance-dominated nets to differ from these files.
 
 ``make signoff`` builds the views for both revisions, and the README gives the state of sign-off and
 the run that made them.
+
+Speed grade sat_engine_125
+--------------------------
+
+The 125 MHz grade drops into the same place as the base: the same ports, pins and pin order, outline,
+macros, supply grid and 10-cycle latency, and the same behaviour at its pins. What differs is timing.
+``clk_core`` runs at 8.0 ns and ``clk_ctrl`` at 16.0 ns, with the qualification stepping's 60 ps of hold
+uncertainty (210 ps between the clocks) and 1.0 ns maximum transition from the start. The port budgets
+are the same numbers in ns, since they are the neighbours' delays. The grade's views carry its own name
+(``sat_engine_125.lef``, ``sat_engine_125_slow.lib`` and so on), but the cell inside them is still
+``sat_engine``, so a chip uses either the base or the grade, never both.
+
+On the grade's trial build (not yet its run of record) the mean clock latency is 2.214 ns
+(``clk_core``) and 2.246 ns (``clk_ctrl``) at the slow corner, and 0.968 and 0.960 ns at the fast
+corner; the workload draws 99.4 mW. Its shift models have the same lumped-capacitance limit as the
+base's, at ``s_axi_araddr[4]`` (25 to 39 ps pessimistic in setup).

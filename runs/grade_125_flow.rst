@@ -242,12 +242,42 @@ Stage times at 4 threads: placement to the tree 3.5 minutes, global routing 8 mi
 post-route stage 13 to 24 minutes, the final database 1 minute, GDS 20 seconds, and the timing group
 3.5 minutes.
 
+Whole sign-off of r4
+--------------------
+
+The whole sign-off (``signoff run signoff/sat_engine_125.toml -D build=<r4 folder> -j 6``, at 2b84e12's
+configuration with the base's sparse power feed points) and the project's own checks were then run on
+r4's final database, and ``make views`` of the grade built its views and checked its four hand-off SDC
+files within 1 ps of the grade's own::
+
+    SIGNOFF FAIL sat_engine_125 (not signed off): 29 passed; failed: record; not applicable: frozen,
+                 rebuilt, levels, faults
+    ERROR record  runs/signoff.csv has no row for sat_engine_125: run once with --record, and commit it
+
+Every other check passed: lock, design, bench (16 of 16 at 8.0 ns), coverage, mutants (26 of 30, 86.7%;
+19 of 20 in control), gatesim (24 of 24), equiv, rtl, structure, crossings, placement, macros, grid,
+routing, antenna, parasitics, electrical (1.0 ns transition), corners, slack (setup +0.251 ns, hold
++0.011 ns at the fast corner and +0.116 ns at the slow one, shift setup +12.07 ns), exceptions,
+constrained, clocks, sdc, power (99.4 mW), IR drop (0.088%), LVS (11 of 11), DRC (0 violations) and goals
+(outline, throughput and latency). The record check fails only because the grade has no recorded row
+yet; its run of record writes one.
+
+Own checks on r4: ``scan_shift_sim`` (12 chains), ``four_state_sim``, ``check_floorplan``,
+``clock_report``, ``hold_share``, ``reset_clear_timing`` (worst +0.528 ns setup, +0.746 ns hold),
+``spef_compare`` and ``lef_antenna`` pass. ``model_correlation`` passes 122 of 124 rows and fails the
+shift models' input setup at ``s_axi_araddr[4]``, 38.9 ps pessimistic at the slow corner and 25.0 ps at
+the fast one, the same lumped-capacitance limit that the base shows on ``s_axi_awaddr[4]``. The mean
+clock latency at the slow corner is 2.214 ns (``clk_core``) and 2.246 ns (``clk_ctrl``), and 0.968 and
+0.960 ns at the fast corner.
+
+These are the figures of a trial build, made in a build folder outside the repository by the stages of
+3a91b83 and 64b7df7; the grade has no run of record yet.
+
 Not run or still open
 ---------------------
 
-- Only the timing group of sign-off was run. Routing, antenna, DRC, LVS, the power grid and static IR
-  drop, equivalence, gate-level simulation of the final netlist and the other groups were not run on any
-  grade database, nor the scan shift simulation, four-state simulation or reset-clear timing.
+- The whole sign-off and the own checks ran on r4 only, outside a clean checkout. The grade's run of
+  record, one ``make signoff`` of all three designs from a clean clone, has not been made.
 - Hold at the fast corner has 11 ps on r4, on a die-to-die input whose budget is 0 ns minimum delay.
   The SRAM inputs of the line buffer go short of hold between the routing estimate and extraction in
   every run (39 to 81 pins at post-route), so the final hold margin rests on the post-route stage.

@@ -54,3 +54,4 @@ grade125_r3,2026-12-20,3a91b83+,final,0.251,0.000,0.001,0,0,708988
 grade125_r3,2026-12-20,3a91b83+,signoff,0.251,0.000,0.001,0,-,-
 grade125_r4,2026-12-20,64b7df7,final,0.251,0.000,0.020,0,0,709020
 grade125_r4,2026-12-20,64b7df7,signoff,0.251,0.000,0.011,0,-,-
+grade125_r4,2026-12-20,2b84e12,signoff_whole,0.251,0.000,0.011,0,0,711840

@@ -51,12 +51,36 @@ in [runs/eco.rst](runs/eco.rst), and the RTL freeze in [runs/rtl_freeze.rst](run
 
 sat_engine_125 is the 125 MHz grade of the same design: the same function, ports, pins, macros,
 outline and 10-cycle latency, closed with `clk_core` at 8.0 ns under the qualification stepping's
-rules, with the locked limits in `signoff/sat_engine_125.limits.toml`. It is not signed off yet and has
-no run of record. Release 1.0's routed base misses 8.0 ns by 0.595 ns, nearly all of it in the
-histogram's count increment ([runs/grade_125_paths.rst](runs/grade_125_paths.rst)). The grade's own
-histogram module builds that increment as a carry prefix; its RTL passes the locked bench at 8.0 ns,
-with 99.2% line coverage and 26 of 30 mutants caught (19 of 20 in control), which CI checks. Its trial
-flow runs in its own build folder; the state of that trial is in the grade's run records.
+rules, with the locked limits in `signoff/sat_engine_125.limits.toml`. It is not signed off: it has no
+run of record yet, and `make signoff`, which now builds it beside both revisions, has not been run
+since it was added (2b84e12).
+
+Release 1.0's routed base misses 8.0 ns by 0.595 ns, nearly all of it in the histogram's count
+increment ([runs/grade_125_paths.rst](runs/grade_125_paths.rst)). The grade's own histogram module
+builds that increment as a carry prefix, and its flow places the SRAM capture flops at their pins,
+takes `d2d_ready` off the reset's buffer tree and clocks the SRAMs 0.1 ns early
+([runs/grade_125_flow.rst](runs/grade_125_flow.rst)). Its RTL passes the locked bench at 8.0 ns, which
+CI checks with coverage and mutants.
+
+A trial build of the grade (run r4, stages of 64b7df7, configuration of 2b84e12, in a build folder
+outside the repository, 4 threads) passed every sign-off check but `record`, which has no recorded row
+before the grade's first run of record:
+
+| target | limit | sat_engine_125, trial r4 |
+|---|---|---|
+| setup, 125 MHz, slow corner | WNS >= 0 | +0.251 ns |
+| hold, slow and fast corners | WNS >= 0, 60 ps uncertainty | +0.116 ns slow, +0.011 ns fast |
+| max transition | 1.0 ns | pass |
+| bench, gatesim | all pass | 16 of 16, 24 of 24 |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 in control | pass; 26 of 30, 19 of 20 |
+| DRC, LVS, antenna, routing | clean | pass |
+| outline, throughput, latency | as release 1.0 | pass |
+| clock insertion delay, skew | 3.0 ns, 0.6 ns | clk_core 2.058 to 2.492 ns, skew 0.434 |
+| clk_ctrl balanced to clk_core | within 0.3 ns | +0.034 ns |
+| hold cells | under 8% of cell area | 1.88% |
+| static IR drop | 3% per rail | 0.088% |
+| power | figure only | 99.4 mW |
+| own checks | all pass | all but `model_correlation` (shift models, 25 to 39 ps at `s_axi_araddr[4]`) |
 
 ## Targets
 
@@ -132,11 +156,14 @@ constraints that match nothing, illegal macros, unconnected supplies, then
 `scripts/check_floorplan.py`), and `signoff run --early` on the placed database.
 
 `make signoff` is the run of record. From a clean checkout it builds the base revision to GDS, then
-the ECO revision from the base's final database while the base is signed off, and runs
-`signoff run` on `signoff/sat_engine.toml` and `signoff/sat_engine_eco.toml` with the project's own
-checks on each (listed in `build/<revision>/reports/own_checks.txt`); `make handoff` then gathers both
-revisions' views in `build/handoff/`. `SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, the
-figures that sign-off's record check compares with, and the file is committed with the run.
+the ECO revision from the base's final database while the base is signed off, and the 125 MHz grade
+beside them in `build/sat_engine_125/` (through `flow/sat_engine_125.mk`, at 4 threads), and runs
+`signoff run` on `signoff/sat_engine.toml`, `signoff/sat_engine_eco.toml` and
+`signoff/sat_engine_125.toml` with the project's own checks on each (listed in
+`build/<design>/reports/own_checks.txt`); `make handoff` then gathers the views of all three in
+`build/handoff/`. `SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, the figures that sign-off's
+record check compares with, and the file is committed with the run. Release 1.0.1's run of record was
+made before the grade joined this target, so it built and signed off the two revisions only.
 
 `make handoff` also writes, under each revision's `reports/`, the models' correlation with flat timing
 and the pins' antenna data. `make rtl-checks-125`, part of `make test`, runs the same RTL checks on the
