@@ -195,8 +195,9 @@ the layout of neither revision changed for them. The run record of the hand-off 
        and the ports' real slew; a shift model is added. The port hold difference is traced to the
        SDC being read before the SPEF.
      - Own checks ``spef_compare`` and ``model_correlation`` in each revision's sign-off; the
-       correlation table and the trace in the run record. The shift models miss the 5 ps on one AXI
-       pin and stand in the pending list.
+       correlation table and the trace in the run record. The shift models of 1.0.1 missed the 5 ps
+       on one AXI pin; their input checks are now set for the SDC's driving cell, and every row
+       passes.
    * - R3
      - The abstract LEF had no antenna data, so the chip's antenna check passed a long top-level wire
        into a die-to-die pin.

@@ -134,13 +134,18 @@ Hand-off views
 Each model is written in a session with one corner, from the constraints without the port driving cell
 and output load, so that the chip's own driver and load are not counted twice. Its setup and hold arcs
 carry the 5% derates, since a top derates a model's clock-to-output arcs but not its checks, and its
-input pins the slew of that driving cell. Each revision's sign-off compares the worst five input and
-output paths of each model, for setup and hold, with flat timing of the layout; in functional mode
-they agree within 5 ps. In the shift models ``s_axi_awaddr[4]`` is 15 to 22 ps pessimistic in setup
-and 16 to 20 ps optimistic in hold, because its 108 to 135 fF port net can only appear as one lumped
-pin capacitance (its hold slack is about 0.45 ns). The chip should time that pin and ``s_axi_awaddr[2]``
-from the netlist and SPEF where a few ps matter. The reset pins, timed only by a maximum delay without
-clock latency, are not represented in the models.
+input pins the slew of that driving cell. Each input check is then set so that the SDC's driving cell
+(``sg13g2_buf_4``) into the pin's lumped capacitance gives the flat slack, which matters on the long
+AXI address nets (over 100 fF). Each revision's sign-off compares the worst five input and output
+paths of each model, for setup and hold, with flat timing of the layout; they agree within 5 ps in
+both modes.
+
+The input checks hold for that driving cell only, because the model's checks are scalars and do not
+follow the slew at the pin. On ``s_axi_awaddr[4]`` and ``s_axi_awaddr[2]`` a ``sg13g2_buf_1`` driver
+makes the model up to 0.13 ns optimistic in setup, and a ``sg13g2_buf_16`` up to 51 ps pessimistic,
+with hold moving the other way. The chip should drive the AXI address pins with at least
+``sg13g2_buf_4``, or time them from the netlist and SPEF. The reset pins, timed only by a maximum delay
+without clock latency, are not represented in the models.
 
 Sign-off's slow and fast parasitics scale every capacitance by 1.12 and 0.88 from one nominal
 extraction and leave the resistance nominal, with the kit's via resistances; the delivered SPEF has
@@ -163,5 +168,4 @@ are the same numbers in ns, since they are the neighbours' delays. The grade's v
 
 On the grade's trial build (not yet its run of record) the mean clock latency is 2.214 ns
 (``clk_core``) and 2.246 ns (``clk_ctrl``) at the slow corner, and 0.968 and 0.960 ns at the fast
-corner; the workload draws 99.4 mW. Its shift models have the same lumped-capacitance limit as the
-base's, at ``s_axi_araddr[4]`` (25 to 39 ps pessimistic in setup).
+corner; the workload draws 99.4 mW. Its models hold for the same driving cell as the base's.

@@ -178,7 +178,7 @@ within 5 ps (133 passed), and so are all shift rows but input setup at both corn
 so the top's driver sees the whole load instead of the load behind the wire's resistance. Hold on the
 same port is 16 to 20 ps optimistic in the model, with about 0.45 ns of slack. The real fix is a
 buffer at the pin, which a new layout of the base would need; the check keeps its 5 ps tolerance and
-fails on these four rows, which stand in the pending list.
+fails on these four rows, which stood in the pending list until the change described below.
 
 The reset pins are timed only by a ``set_max_delay -ignore_clock_latency``, which a model cannot
 carry; they are about 1 ns off in the models and are not among the worst five of any group. The
@@ -188,6 +188,55 @@ delivered for each revision too.
 The check was seen to fail on the release 1.0 models (20 of 20 rows at the fast corner, 22 of 22 at
 the slow corner of the base) and on the base's flat timing compared with the ECO's sign-off reports
 (17 failed).
+
+Driving cell at the input ports
+-------------------------------
+
+The four shift rows above were closed after release 1.0.1 by a change to ``flow/views.tcl`` alone;
+the layouts do not change. The cause was not the lumped capacitance as such. The model's checks were
+written for an ideal port with the driven slew, so each arc held the wire delay from an ideal source to
+the first load (about 40 ps on ``s_axi_awaddr[4]`` at the slow corner). Flat timing instead reduces the
+port net to an effective capacitance for the driving cell and counts most of that wire in the cell's
+delay (0.190 ns into the RC net, against 0.173 ns into the lumped 135 fF that a top sees). Only long
+nets show the difference.
+
+``flow/views.tcl`` now times each data input twice more, in sessions of their own: flat, with the
+SDC's driving cell on the data ports and the clock ports as in the model's session, and without
+parasitics, with the driving cell into the model's lumped pin capacitance. Each setup and hold arc is
+moved so that the driving cell into the lumped capacitance gives the flat slack. The pin capacitance
+stays the total, so a top's capacitance and slew checks see the whole load.
+
+Rerun on release 1.0.1's final databases (build of the run of record of 0803366) and on the grade's
+trial r4, with the script of this change, ``scripts/model_correlation.py`` passes every row:
+
+==============  ==========================  =========================  ==================
+revision        shift input setup, before   largest difference, after  rows passed, after
+==============  ==========================  =========================  ==================
+base            -22.5 ps (slow), -15.3 fast 1.0 ps                     80 of 80
+ECO             -22.4 ps (slow), -15.3 fast 1.0 ps                     80 of 80
+grade r4        -38.9 ps (slow), -25.0 fast 1.8 ps                     80 of 80
+==============  ==========================  =========================  ==================
+
+(Without ``--signoff``, so the rows that compare flat timing with sign-off's reports are not in these
+counts; the run of record has them.)
+
+The models are now exact only for the driving cell of the hand-off SDC (``sg13g2_buf_4``). With the
+base's shift model at the slow corner, and the same driving cell swapped on both sides of the
+comparison, the input rows differ from flat timing by:
+
+==============  ===============================  ===============================
+driving cell    model before the change          model after the change
+==============  ===============================  ===============================
+sg13g2_buf_1    setup up to 111 ps optimistic    setup up to 134 ps optimistic
+sg13g2_buf_4    setup 22.5 ps pessimistic        within 1.0 ps
+sg13g2_buf_16   setup up to 74 ps pessimistic    setup up to 51 ps pessimistic
+==============  ===============================  ===============================
+
+Hold moves by about as much the other way, and the worst ports are ``s_axi_awaddr[4]`` and
+``s_axi_awaddr[2]`` in every case. A weak driver on a long port net slows the slew at the first load,
+which the model's scalar checks cannot show. The integration notes ask for at least ``sg13g2_buf_4``
+drive on the AXI address pins, or flat timing of them. Slew-indexed check tables would remove this
+limit; they were not tried.
 
 Reset pins in shift
 -------------------

@@ -131,11 +131,12 @@ index into a packed array member of a packed structure, in the register file); t
 netlist's logic as it is, which its equivalence proof shows. Each script of the project's own was seen
 to fail once on a bad input; the run records say how.
 
-The one open item is the shift-mode models' correlation: `s_axi_awaddr[4]` reads 15 to 22 ps
-pessimistic in setup against flat timing, because its 108 to 135 fF port net can only appear as a
-lumped pin capacitance, and it stands in [signoff/pending](signoff/pending). Sign-off itself passes
-both revisions, so the release is signed off by the command, with that model caveat stated in the
-integration notes.
+The one open item of release 1.0.1 was the shift-mode models' correlation: `s_axi_awaddr[4]` read
+15 to 22 ps pessimistic in setup against flat timing, because the model's checks held the wire delay
+from an ideal port while flat timing counts it in the driving cell's delay into the RC net. Sign-off
+itself passed both revisions. The views script now sets each input check for the SDC's driving cell,
+and the correlation passes every row on 1.0.1's databases
+([runs/handoff_views.rst](runs/handoff_views.rst)); the layouts do not change.
 
 ## Tools
 
