@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/metrics.tcl
+source flow/mirror.tcl
 
 # Port budgets count from the mean clock arrival once the tree is built
 set ::clock_tree_built 1
@@ -67,7 +68,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

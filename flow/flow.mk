@@ -201,7 +201,7 @@ $(RESULTS)/global_place.odb: $(RESULTS)/global_place.inputs
 	$(call run,global_place,$(OPENROAD_TCL) flow/global_place.tcl)
 
 $(RESULTS)/placed.inputs: $(RESULTS)/global_place.odb flow-force
-	@$(STAMP) $@ $(RESULTS)/global_place.odb flow/setup.tcl flow/metrics.tcl flow/place.tcl flow/layout_image.py $(SDC_FILES) \
+	@$(STAMP) $@ $(RESULTS)/global_place.odb flow/setup.tcl flow/metrics.tcl flow/place.tcl flow/mirror.tcl flow/layout_image.py $(SDC_FILES) \
 	  $(KIT_VIEWS) --var SETUP_MARGIN=$(SETUP_MARGIN) --var FLOW_SDC=$(FLOW_SDC) \
 	  --var "PLACE_DONT_USE=$(PLACE_DONT_USE)"
 
@@ -225,7 +225,7 @@ $(RESULTS)/scan.odb: $(RESULTS)/scan.inputs
 # Clock trunks and trees, balanced by hand, then repair at both corners with the port budgets of the tree
 $(RESULTS)/cts.inputs: $(RESULTS)/scan.odb flow-force
 	@$(STAMP) $@ $(RESULTS)/scan.odb flow/setup.tcl flow/metrics.tcl flow/cts.tcl flow/clock_cells.tcl \
-	  flow/clock_balance.tcl flow/cts_repair.tcl $(SDC_FILES) $(KIT_VIEWS) --var TRUNK_SPACING=$(TRUNK_SPACING) --var TRUNK_BUFFER=$(TRUNK_BUFFER) \
+	  flow/clock_balance.tcl flow/cts_repair.tcl flow/mirror.tcl $(SDC_FILES) $(KIT_VIEWS) --var TRUNK_SPACING=$(TRUNK_SPACING) --var TRUNK_BUFFER=$(TRUNK_BUFFER) \
 	  --var CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) --var CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
 	  --var CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE) --var "CTS_BUFFERS=$(CTS_BUFFERS)" --var CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) \
 	  --var BALANCE_BUFFER=$(BALANCE_BUFFER) --var BALANCE_TOLERANCE=$(BALANCE_TOLERANCE) \

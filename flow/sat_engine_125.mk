@@ -36,7 +36,7 @@ signoff-125: $(RESULTS)/views/views.done
 # the base's scripts.
 # Placement: the SRAM capture flops are put in front of their DOUT pins ahead of legalization
 $(RESULTS)/placed.inputs: $(RESULTS)/global_place.odb flow-force
-	@$(STAMP) $@ $(RESULTS)/global_place.odb flow/setup.tcl flow/metrics.tcl flow/sat_engine_125/place.tcl \
+	@$(STAMP) $@ $(RESULTS)/global_place.odb flow/setup.tcl flow/metrics.tcl flow/sat_engine_125/place.tcl flow/mirror.tcl \
 	  flow/layout_image.py $(SDC_FILES) $(KIT_VIEWS) --var SETUP_MARGIN=$(SETUP_MARGIN) --var FLOW_SDC=$(FLOW_SDC) \
 	  --var "PLACE_DONT_USE=$(PLACE_DONT_USE)" --var MACRO_HALO=$(MACRO_HALO)
 
@@ -65,7 +65,7 @@ FLOW_VARIABLES += SRAM_CLOCK_LEAD
 
 $(RESULTS)/cts.inputs: $(RESULTS)/scan.odb flow-force
 	@$(STAMP) $@ $(RESULTS)/scan.odb flow/setup.tcl flow/metrics.tcl flow/cts.tcl flow/clock_cells.tcl \
-	  flow/sat_engine_125/clock_balance.tcl flow/cts_repair.tcl $(SDC_FILES) $(KIT_VIEWS) \
+	  flow/sat_engine_125/clock_balance.tcl flow/cts_repair.tcl flow/mirror.tcl $(SDC_FILES) $(KIT_VIEWS) \
 	  --var TRUNK_SPACING=$(TRUNK_SPACING) --var TRUNK_BUFFER=$(TRUNK_BUFFER) \
 	  --var CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) --var CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
 	  --var CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE) --var "CTS_BUFFERS=$(CTS_BUFFERS)" --var CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) \

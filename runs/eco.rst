@@ -70,6 +70,10 @@ sign-off and +0.023 ns in the script, and on another base the same kind of path 
 +0.020 ns. With a 20 ps margin (runs 2 and 3) the ECO added 11 hold cells and sign-off hold stayed at
 +0.0117 ns. With 50 ps it adds 105 and reads +0.0226 ns.
 
+The script's +0.023 ns did not come back in later runs of the same base, where the script reads
++0.016 ns for that path. The difference from sign-off was traced later to the order in which the
+script reads the SDC and the SPEF (``runs/handoff_views.rst``).
+
 We did not move hold-critical nets to other layers, as the reference on layer assignment for hold on SADP
 layers does. Its gain comes from the two- to threefold sheet resistance of the double-patterned layers,
 while the kit's Metal2 to Metal5 all have 0.103 ohm per square in the technology LEF, so a layer change
