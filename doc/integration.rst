@@ -26,16 +26,18 @@ the block and the chip's clock tree should deliver ``clk_core`` and ``clk_ctrl``
 pins at the same time as to the neighbours' registers.
 
 The mean clock latency from the clock pin to the register clock pins (SRAM macros and clock gates
-aside) is, in ns, as sign-off measured it in the run of record of release 1.0.1:
+aside) is, in ns, as sign-off measured it in the run of record of release 1.1:
 
-========  ======  ========  ========
-revision  corner  clk_core  clk_ctrl
-========  ======  ========  ========
-base      slow    2.250     2.225
-base      fast    0.990     0.951
-ECO       slow    2.252     2.225
-ECO       fast    0.991     0.951
-========  ======  ========  ========
+==============  ======  ========  ========
+revision        corner  clk_core  clk_ctrl
+==============  ======  ========  ========
+base            slow    2.245     2.226
+base            fast    0.987     0.951
+ECO             slow    2.246     2.226
+ECO             fast    0.988     0.951
+sat_engine_125  slow    2.214     2.246
+sat_engine_125  fast    0.968     0.960
+==============  ======  ========  ========
 
 These include the delay of the ``sg13g2_buf_4`` that the constraints assume as the clock pins' driver,
 9 to 55 ps of each figure. The sign-off timer counts a budget from one register near that mean, at its
@@ -44,7 +46,7 @@ at the slow corner with the 5% derates. The delivered SDC files therefore give e
 plain number against the clock port, the budget plus the reference register's arrival for an input and
 minus it for an output, and each file's header states the mean, the early and late arrival and the
 register. For example, the base's functional SDC at the slow corner has ``pix_sof`` at
-``-max 5.863`` (3.5 + 2.363) and ``-min 2.138``.
+``-max 5.857`` (3.5 + 2.357) and ``-min 2.133``.
 
 Pins
 ----
@@ -119,6 +121,12 @@ The chip must re-read the ECO revision's GDS, netlist, Liberty models, SDC and S
 is unchanged in pins, outline and blockages, and its antenna data equals the base's, since the ECO
 touched no port net.
 
+Release 1.1 builds the base revision's layout a little differently from 1.0.1. After the clock tree
+one cell is mirrored the other way, and the routing after it differs, because the flow's cell mirroring
+no longer chooses at random between two results (``runs/flow_determinism.rst``). Pins, outline,
+blockages, antenna data and function are unchanged. A chip that moves from 1.0.1's views of either
+revision to 1.1's must re-read the GDS, netlist, models, SDC and SPEF.
+
 Hand-off views
 --------------
 
@@ -152,8 +160,8 @@ extraction and leave the resistance nominal, with the kit's via resistances; the
 exactly that. A chip that times with its own extraction corners should expect the block's
 resistance-dominated nets to differ from these files.
 
-``make signoff`` builds the views for both revisions, and the README gives the state of sign-off and
-the run that made them.
+``make signoff`` builds the views for both revisions and the grade, and the README gives the state of
+sign-off and the run that made them.
 
 Speed grade sat_engine_125
 --------------------------
@@ -166,6 +174,5 @@ are the same numbers in ns, since they are the neighbours' delays. The grade's v
 (``sat_engine_125.lef``, ``sat_engine_125_slow.lib`` and so on), but the cell inside them is still
 ``sat_engine``, so a chip uses either the base or the grade, never both.
 
-On the grade's trial build (not yet its run of record) the mean clock latency is 2.214 ns
-(``clk_core``) and 2.246 ns (``clk_ctrl``) at the slow corner, and 0.968 and 0.960 ns at the fast
-corner; the workload draws 99.4 mW. Its models hold for the same driving cell as the base's.
+Its mean clock latency is in the table above, and the workload draws 99.4 mW against the base's
+91.3 mW. Its models hold for the same driving cell as the base's.

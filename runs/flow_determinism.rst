@@ -35,7 +35,12 @@ grade placement        15,111              equal                           1
 grade clock tree       17,038              equal                           1
 =====================  ==================  ==============================  ==========
 
-So the flow now builds the layout of the 574419b run on every run, and that run's sign-off figures
-hold for it. The base's layout is not the layout of releases 1.0 and 1.0.1: the flow gave that one
-with about even odds, and the change settles it on the other outcome. The GDS and views of 1.0.1
-stay as they were signed off.
+The run of record of 2ed73c0 then rebuilt the 574419b run's layouts from a clean clone. The base's
+final DEF, netlist and SPEF of both corners are equal to that run's (date lines aside), and so are the
+grade's. From the base's global route stage on, the ``.odb`` files differ by 36 bytes, in one internal
+count, while the DEF written from them and the global and detailed routing logs are equal. We have not
+found what the count holds.
+
+The base's layout is not the layout of releases 1.0 and 1.0.1. The flow gave that one with about even
+odds, and the change settles it on the other outcome. The GDS and views of 1.0.1 stay as they were
+signed off.

@@ -55,3 +55,6 @@ grade125_r3,2026-12-20,3a91b83+,signoff,0.251,0.000,0.001,0,-,-
 grade125_r4,2026-12-20,64b7df7,final,0.251,0.000,0.020,0,0,709020
 grade125_r4,2026-12-20,64b7df7,signoff,0.251,0.000,0.011,0,-,-
 grade125_r4,2026-12-20,2b84e12,signoff_whole,0.251,0.000,0.011,0,0,711840
+release_574419b,2026-12-21,574419b,signoff,0.170,0.000,0.011,0,0,716722
+release_eco_574419b,2026-12-21,574419b,signoff,0.170,0.000,0.026,0,0,719137
+grade125_574419b,2026-12-21,574419b,signoff,0.251,0.000,0.011,0,0,711840

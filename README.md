@@ -8,12 +8,40 @@ difference feed a threshold unit that sets the next frame's eight segment thresh
 the die-to-die thresholds of a neighbouring engine. It is built flat in IHP SG13G2 at 115 MHz, with
 six single-port and four two-port SRAM macros and an AXI4-Lite control port.
 
-![final GDS of the base revision, release 1.0.1 (commit 0803366): SRAM macros grey, Metal5 and TopMetal1 straps, signal routing on Metal2 to Metal5](runs/layout.png)
+![final GDS of the base revision, release 1.1 (run of record of commit 2ed73c0): SRAM macros grey, Metal5 and TopMetal1 straps, signal routing on Metal2 to Metal5](runs/layout.png)
 
 The specification, with floorplan and clocking, is [doc/specification.rst](doc/specification.rst);
 ports and registers are in [doc/interface.rst](doc/interface.rst), integration notes for both
 revisions in [doc/integration.rst](doc/integration.rst), and the design review's findings and their
 tests in [doc/design_review.rst](doc/design_review.rst).
+
+## Release 1.1
+
+Release 1.1 is commit 2ed73c0. Its run of record is one `make signoff SIGNOFF_ARGS=--record` in one
+clean clone of that commit, with the locked limits beside it
+([runs/signoff_clean_2ed73c0.rst](runs/signoff_clean_2ed73c0.rst)). All three designs end in
+`SIGNOFF PASS`: sat_engine with 29 checks, sat_engine_eco with 30 and the new 125 MHz grade
+sat_engine_125 with 29, the lock check among them. Every project check passes on each, and
+[signoff/pending](signoff/pending) is empty.
+
+What changed since release 1.0.1:
+
+- **Speed grade sat_engine_125.** The same engine closed at 125 MHz, described below, with its own
+  RTL module, constraints, flow settings, sign-off configuration and views.
+- **Timing models.** Each input check of the Liberty models is set so that the SDC's driving cell
+  into the pin's lumped capacitance gives the flat slack. The shift-mode models of 1.0.1 missed the
+  correlation by 15 to 22 ps on one AXI pin, and every row now agrees within 1.8 ps
+  ([runs/handoff_views.rst](runs/handoff_views.rst)). The checks hold for that driving cell only,
+  which the integration notes state.
+- **Repeatable builds.** The flow's cell mirroring chose at random between two results on the same
+  database, so a rebuild could differ from the last by one cell and everything routed after it. It
+  now runs in a session of its own and gives the same result every time
+  ([runs/flow_determinism.rst](runs/flow_determinism.rst)). The base's layout from this flow differs
+  from 1.0.1's in one cell's orientation after the clock tree and in the routing after it, so its
+  figures below are not 1.0.1's. Release 1.0.1's GDS and views stay as they were signed off.
+- **Directed bench.** A second bench of the same top checks the threshold sets over three sweeps for
+  the grade's surviving mutants. It catches none of them, and each survivor is traced to a change that
+  no output can show ([runs/grade_125_mutants.rst](runs/grade_125_mutants.rst)).
 
 ## Release 1.0.1
 
@@ -47,83 +75,66 @@ Release 1.0 (flow of e620c7c, ECO of 60991ee, [runs/signoff_clean_e620c7c.rst](r
 stays in history. The closure of the base is recorded in [runs/closure.rst](runs/closure.rst), the ECO
 in [runs/eco.rst](runs/eco.rst), and the RTL freeze in [runs/rtl_freeze.rst](runs/rtl_freeze.rst).
 
-## Speed grade sat_engine_125 (release 1.1, not signed off)
+## Speed grade sat_engine_125
 
 sat_engine_125 is the 125 MHz grade of the same design: the same function, ports, pins, macros,
 outline and 10-cycle latency, closed with `clk_core` at 8.0 ns under the qualification stepping's
-rules, with the locked limits in `signoff/sat_engine_125.limits.toml`. It is not signed off: it has no
-run of record yet, and `make signoff`, which now builds it beside both revisions, has not been run
-since it was added (2b84e12).
+rules, with the locked limits in `signoff/sat_engine_125.limits.toml`. It is signed off in release
+1.1, and its figures are in the last column of the targets below.
 
 Release 1.0's routed base misses 8.0 ns by 0.595 ns, nearly all of it in the histogram's count
 increment ([runs/grade_125_paths.rst](runs/grade_125_paths.rst)). The grade's own histogram module
 builds that increment as a carry prefix, and its flow places the SRAM capture flops at their pins,
 takes `d2d_ready` off the reset's buffer tree and clocks the SRAMs 0.1 ns early
 ([runs/grade_125_flow.rst](runs/grade_125_flow.rst)). Its RTL passes the locked bench at 8.0 ns, which
-CI checks with coverage and mutants.
+CI checks with coverage and mutants. It builds into `build/sat_engine_125/` through
+`flow/sat_engine_125.mk` at 4 threads, and its views carry its own name.
 
-A trial build of the grade (run r4, stages of 64b7df7, configuration of 2b84e12, in a build folder
-outside the repository, 4 threads) passed every sign-off check but `record`, which has no recorded row
-before the grade's first run of record:
-
-| target | limit | sat_engine_125, trial r4 |
-|---|---|---|
-| setup, 125 MHz, slow corner | WNS >= 0 | +0.251 ns |
-| hold, slow and fast corners | WNS >= 0, 60 ps uncertainty | +0.116 ns slow, +0.011 ns fast |
-| max transition | 1.0 ns | pass |
-| bench, gatesim | all pass | 16 of 16, 24 of 24 |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 in control | pass; 26 of 30, 19 of 20 |
-| DRC, LVS, antenna, routing | clean | pass |
-| outline, throughput, latency | as release 1.0 | pass |
-| clock insertion delay, skew | 3.0 ns, 0.6 ns | clk_core 2.058 to 2.492 ns, skew 0.434 |
-| clk_ctrl balanced to clk_core | within 0.3 ns | +0.034 ns |
-| hold cells | under 8% of cell area | 1.88% |
-| static IR drop | 3% per rail | 0.088% |
-| power | figure only | 99.4 mW |
-| own checks | all pass | all but `model_correlation` (shift models, 25 to 39 ps at `s_axi_araddr[4]`) |
+![final GDS of sat_engine_125, release 1.1 (run of record of commit 2ed73c0): the same macros, pins and grid as the base](runs/sat_engine_125_layout.png)
 
 ## Targets
 
-Every figure below is from the run of record of release 1.0.1 (commit 0803366), by sign-off or by the
-project's own scripts in `scripts/`; the base's figures equal release 1.0's. The limits are the
-specification's; the ECO's sign-off configuration holds the base's limits with its own 60 ps of hold
-uncertainty first, and its SDC sets the 1.0 ns transition limit.
+Every figure below is from the run of record of release 1.1 (commit 2ed73c0), by sign-off or by the
+project's own scripts in `scripts/`. The limits are the specification's. The ECO's sign-off
+configuration holds the base's limits with its own 60 ps of hold uncertainty first, and its SDC sets
+the 1.0 ns transition limit. The grade's locked limits carry both from the start, with the core clock
+at 125 MHz.
 
-| target | limit | sat_engine | sat_engine_eco |
-|---|---|---|---|
-| throughput | 4.0 pixels per cycle | 4.00 | 4.00 |
-| latency, pixel in to result out | at most 13 cycles | 10, every beat | 10, every beat |
-| bench on the RTL | all runs pass | pass | pass |
-| bench on the netlists (gatesim) | all pass | pass (24 of 24) | pass |
-| RTL coverage | 90% lines and branches | 99.2% lines, 98.8% branches | 99.2%, 98.8% |
-| mutants caught | 26 of 30; 14 of 20 in control | 27 of 30 (90%); 19 of 20 | 90%; 95% in control |
-| size | about 32,000 cells | 33,494 logic cells | 33,494 |
-| setup, 115 MHz, slow corner | WNS >= 0 | +0.101 ns | +0.101 ns |
-| hold, slow and fast corners | WNS >= 0 (uncertainty 40 ps base, 60 ps ECO) | +0.061 ns slow, +0.010 ns fast | +0.100 ns slow, +0.029 ns fast |
-| max transition, capacitance, fanout | 1.5 ns base, 1.0 ns ECO; Liberty; 8 | pass | pass |
-| antenna | no violation | pass | pass |
-| routing | Metal1 to Metal5, no open or short | pass, 2.46 m | pass, 2.46 m |
-| DRC, LVS | clean | pass (0 violations), lvs pass | pass, lvs pass |
-| clock insertion delay, skew | 3.0 ns, 0.6 ns | clk_core 2.093 to 2.523 ns, skew 0.430; clk_ctrl skew 0.177 | clk_core 2.088 to 2.522, skew 0.434; clk_ctrl skew 0.177 |
-| clk_ctrl balanced to clk_core | within 0.3 ns | -0.027 ns | -0.028 ns |
-| reset assertions into the running domain | met through the clear arcs | +0.508 ns setup, +0.718 ns hold | +0.591 ns setup, +0.599 ns hold |
-| hold cells | under 8% of cell area | 2.15% | 2.37% |
-| outline | 1.6:1, frozen at 2,358.72 x 1,474.20 um | as frozen, pass | as frozen, pass (frozen check pass) |
-| utilization | 52% | 53.0% | 53.0% |
-| constraints | sdc, constrained, exceptions | pass | pass |
-| power | figure only | 91.3 mW on the workload run | 91.3 mW |
-| static IR drop | 3% per rail | 0.047% | 0.047% |
-| scan shift, every chain | pattern through | pass, 12 chains, final netlist | pass |
-| four-state simulation | no unknown control output | pass (synthesized netlist) | pass (the same netlist) |
-| structure | no undriven net | pass | pass |
-| ECO changed instances | at most 4% | - | 0.56% (205 added, 36 resized, 13 moved, of 45,739 placed cells) |
-| ECO equivalence to the base | equiv, rtl, frozen logic | - | equiv pass, rtl pass, frozen pass |
-| ECO freeze of the grid and macros | TopMetal1, TopVia1; macros and supply wires | - | frozen layers pass; own check pass (10 macros, 68,463 supply shapes) |
-| hand-off SDC against the mode's own | within 1 ps, each mode and corner | pass | pass |
-| models against flat timing | worst five paths within 5 ps | functional pass; shift miss, 15 to 22 ps (pending) | the same |
-| delivered SPEF | equal to sign-off's | pass | pass |
-| antenna data in the LEF | every signal pin | pass, 248 pins | pass, 248 pins |
-| lock | locked files unchanged | pass | pass |
+| target | limit | sat_engine | sat_engine_eco | sat_engine_125 |
+|---|---|---|---|---|
+| throughput | 4.0 pixels per cycle | 4.00 | 4.00 | 4.00 |
+| latency, pixel in to result out | at most 13 cycles | 10, every beat | 10, every beat | 10, every beat |
+| bench on the RTL | all runs pass | pass (16 of 16) | pass | pass (16 of 16) |
+| bench on the netlists (gatesim) | all pass | pass (24 of 24) | pass (24 of 24) | pass (24 of 24) |
+| RTL coverage | 90% lines and branches | 99.2% lines, 98.8% branches | 99.2%, 98.8% | 99.2%, 98.8% |
+| mutants caught | 26 of 30; 14 of 20 in control | 27 of 30 (90%); 19 of 20 | 90%; 95% in control | 26 of 30 (86.7%); 19 of 20 |
+| size | about 32,000 cells | 33,494 logic cells | 33,494 | 33,350 |
+| setup, slow corner | WNS >= 0 at 115 MHz (grade 125 MHz) | +0.170 ns | +0.170 ns | +0.251 ns |
+| hold, slow and fast corners | WNS >= 0 (uncertainty 40 ps base, 60 ps ECO and grade) | +0.065 ns slow, +0.011 ns fast | +0.057 ns slow, +0.026 ns fast | +0.115 ns slow, +0.011 ns fast |
+| max transition, capacitance, fanout | 1.5 ns base, 1.0 ns ECO and grade; Liberty; 8 | pass | pass | pass |
+| antenna | no violation | pass | pass | pass |
+| routing | Metal1 to Metal5, no open or short | pass, 2.46 m | pass, 2.46 m | pass, 2.50 m |
+| DRC, LVS | clean | pass (0 violations), lvs pass | pass, lvs pass | pass (0 violations), lvs pass |
+| clock insertion delay, skew | 3.0 ns, 0.6 ns | clk_core 2.088 to 2.516 ns, skew 0.428; clk_ctrl skew 0.177 | clk_core 2.083 to 2.515, skew 0.433; clk_ctrl skew 0.177 | clk_core 2.058 to 2.492, skew 0.434; clk_ctrl skew 0.174 |
+| clk_ctrl balanced to clk_core | within 0.3 ns | -0.020 ns | -0.021 ns | +0.034 ns |
+| reset assertions into the running domain | met through the clear arcs | +0.539 ns setup, +0.708 ns hold | +0.587 ns setup, +0.599 ns hold | +0.528 ns setup, +0.746 ns hold |
+| hold cells | under 8% of cell area | 2.10% | 2.34% | 1.88% |
+| outline | 1.6:1, frozen at 2,358.72 x 1,474.20 um | as frozen, pass | as frozen, pass (frozen check pass) | as frozen, pass |
+| utilization | 52% | 53.0% | 53.0% | 52.8% |
+| constraints | sdc, constrained, exceptions | pass | pass | pass |
+| power | figure only | 91.3 mW on the workload run | 91.3 mW | 99.4 mW |
+| static IR drop | 3% per rail | 0.048% | 0.048% | 0.088% |
+| scan shift, every chain | pattern through | pass, 12 chains, final netlist | pass | pass, 12 chains |
+| four-state simulation | no unknown control output | pass (synthesized netlist) | pass (the same netlist) | pass (synthesized netlist) |
+| structure | no undriven net | pass | pass | pass |
+| ECO changed instances | at most 4% | - | 0.59% (220 added, 35 resized, 15 moved, of 45,515 base instances) | - |
+| ECO equivalence to the base | equiv, rtl, frozen logic | - | equiv pass, rtl pass, frozen pass | - |
+| ECO freeze of the grid and macros | TopMetal1, TopVia1; macros and supply wires | - | frozen layers pass; own check pass (10 macros, 68,463 supply shapes) | - |
+| hand-off SDC against the mode's own | within 1 ps, each mode and corner | pass | pass | pass |
+| models against flat timing | worst five paths within 5 ps | pass, within 1.0 ps | pass, within 1.0 ps | pass, within 1.8 ps |
+| delivered SPEF | equal to sign-off's | pass | pass | pass |
+| antenna data in the LEF | every signal pin | pass, 248 pins | pass, 248 pins | pass, 248 pins |
+| lock | locked files unchanged | pass | pass | pass |
 
 The design is flat, so the sign-off command's timing is already flat timing. The four-state simulation
 runs on the synthesized netlist, because Icarus Verilog 13 rejects a construct of the RTL (a variable
@@ -131,12 +142,8 @@ index into a packed array member of a packed structure, in the register file); t
 netlist's logic as it is, which its equivalence proof shows. Each script of the project's own was seen
 to fail once on a bad input; the run records say how.
 
-The one open item of release 1.0.1 was the shift-mode models' correlation: `s_axi_awaddr[4]` read
-15 to 22 ps pessimistic in setup against flat timing, because the model's checks held the wire delay
-from an ideal port while flat timing counts it in the driving cell's delay into the RC net. Sign-off
-itself passed both revisions. The views script now sets each input check for the SDC's driving cell,
-and the correlation passes every row on 1.0.1's databases
-([runs/handoff_views.rst](runs/handoff_views.rst)); the layouts do not change.
+Nothing is open. The grade's mutants meet the bar of 26 of 30 exactly; its five survivors are listed,
+with the reason each cannot be caught, in [runs/grade_125_mutants.rst](runs/grade_125_mutants.rst).
 
 ## Tools
 
@@ -164,11 +171,12 @@ beside them in `build/sat_engine_125/` (through `flow/sat_engine_125.mk`, at 4 t
 `build/<design>/reports/own_checks.txt`); `make handoff` then gathers the views of all three in
 `build/handoff/`. `SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, the figures that sign-off's
 record check compares with, and the file is committed with the run. Release 1.0.1's run of record was
-made before the grade joined this target, so it built and signed off the two revisions only.
+made before the grade joined this target, so it built and signed off the two revisions only; release
+1.1's built all three.
 
 `make handoff` also writes, under each revision's `reports/`, the models' correlation with flat timing
 and the pins' antenna data. `make rtl-checks-125`, part of `make test`, runs the same RTL checks on the
-125 MHz grade.
+125 MHz grade, with its directed bench as an extra bench.
 
 Other targets: `make cases` regenerates the bench's test cases from the model; `make synth`,
 `make floorplan`, `make pdn`, `make place`, `make scan`, `make cts`, `make route`, `make post_route`,
@@ -187,6 +195,7 @@ grid changes. `build/` may be a link to a cache folder; nothing under it is comm
 | tb/ | self-checking top-level testbench |
 | model/ | Python reference model, test case generator and the model's tests |
 | tests/cases/ | generated test cases (command and expected streams) |
+| tests/ | the grade's directed testbench of threshold sets over consecutive sweeps |
 | constraints/ | SDC by mode (func, shift) and by clock and interface; `flow.sdc` for the layout flow; `constraints/sat_engine_125/` for the grade |
 | flow/ | synthesis, floorplan, macro and pin placement, power grid, placement, scan, clock tree, routing, post-route repair, GDS, view, hand-off SDC and antenna scripts; `sat_engine_125.mk` and `flow/sat_engine_125/` for the grade |
 | eco/ | the ECO script, its make rules and the qualification stepping's constraints |
