@@ -58,3 +58,6 @@ grade125_r4,2026-12-20,2b84e12,signoff_whole,0.251,0.000,0.011,0,0,711840
 release_574419b,2026-12-21,574419b,signoff,0.170,0.000,0.011,0,0,716722
 release_eco_574419b,2026-12-21,574419b,signoff,0.170,0.000,0.026,0,0,719137
 grade125_574419b,2026-12-21,574419b,signoff,0.251,0.000,0.011,0,0,711840
+release_2ed73c0,2026-12-21,2ed73c0,signoff,0.170,0.000,0.011,0,0,716722
+release_eco_2ed73c0,2026-12-21,2ed73c0,signoff,0.170,0.000,0.026,0,0,719137
+grade125_2ed73c0,2026-12-21,2ed73c0,signoff,0.251,0.000,0.011,0,0,711840

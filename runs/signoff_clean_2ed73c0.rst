@@ -2,19 +2,25 @@ Whole sign-off from a clean checkout (commit 2ed73c0), the run of record of rele
 ======================================================================================
 
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in one fresh clone of 2ed73c0, made beside the locked
-limits so that sign-off's lock check compared them, with its build folder empty. Nothing was changed
-in the clone while the run went on. It built and signed off the base and the ECO revision at 8 threads
-and the 125 MHz grade beside them at 4, and ended with ``make handoff``. RUN_TIMES
+limits so that sign-off's lock check compared them, with its build folder empty. Nothing was changed in
+the clone while the run went on. It built and signed off the base and the ECO revision at 8 threads and
+the 125 MHz grade beside them at 4, and ended with ``make handoff``. It took two hours and eight
+minutes: the base to detailed routing in 21 minutes and to GDS in 35, its views in 15 and its sign-off
+with own checks in 40; the grade to GDS in 54 minutes beside it, its views in 16 and its sign-off in 40;
+the ECO's two rounds after the base's GDS, then its views, and its sign-off with own checks in 41
+minutes.
 
 Two runs
 --------
 
-The run before it, of 574419b, also passed every check of all three designs and every own check, but
-its base was not release 1.0.1's: the clock tree stage had mirrored one cell fewer (16,713 against
-16,714), from the same input database. Rerunning that stage showed that the mirroring chose at random
-between the two results, at placement too. 2ed73c0 moves the mirroring into a single-threaded session
-of its own, which repeats, and was checked to write the 574419b run's databases at all four mirroring
-stages (``runs/flow_determinism.rst``). COMPARISON
+The run before it, of 574419b, also passed every check of all three designs and every own check, but its
+base was not release 1.0.1's: the clock tree stage had mirrored one cell fewer (16,713 against 16,714),
+from the same input database. Rerunning that stage showed that the mirroring chose at random between the
+two results, at placement too. 2ed73c0 moves the mirroring into a single-threaded session of its own,
+which repeats, and was checked to write the 574419b run's databases at all four mirroring stages
+(``runs/flow_determinism.rst``). This run rebuilt the 574419b run exactly: the final DEF, netlist and
+SPEF of both corners of all three designs are equal (date lines aside), and so are ``runs/signoff.csv``
+and every own check's figures.
 
 Sign-off
 --------

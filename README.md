@@ -12,7 +12,7 @@ six single-port and four two-port SRAM macros and an AXI4-Lite control port.
 
 The specification, with floorplan and clocking, is [doc/specification.rst](doc/specification.rst);
 ports and registers are in [doc/interface.rst](doc/interface.rst), integration notes for both
-revisions in [doc/integration.rst](doc/integration.rst), and the design review's findings and their
+revisions and the grade in [doc/integration.rst](doc/integration.rst), and the design review's findings and their
 tests in [doc/design_review.rst](doc/design_review.rst).
 
 ## Release 1.1
@@ -49,8 +49,8 @@ Release 1.0.1 is commit 0803366. Its run of record is one `make signoff SIGNOFF_
 clean clone of that commit, with the locked limits beside it
 ([runs/signoff_clean_0803366.rst](runs/signoff_clean_0803366.rst)). Both revisions end in `SIGNOFF PASS`
 (29 checks for sat_engine, 30 for sat_engine_eco, the lock check among them), and every project check
-passes but one, the model correlation of the shift-mode models, which stands in
-[signoff/pending](signoff/pending) with its figure.
+passed but one, the model correlation of the shift-mode models, which stood in the pending list
+until release 1.1 closed it.
 
 The layout of both revisions is that of release 1.0: the base rebuilt to the same DEF, netlist and
 parasitics byte for byte, and the ECO to the same cell changes. What changed is what a chip team reads:
