@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/sat_engine.toml
 
 export TMPDIR := /tmp
 
-.PHONY: all test model-test cases bench rtl-checks rtl-checks-125 mutants coverage ci-flow early ci-flow-125 early-125 histogram-equivalence mutant-proofs mutant-scan-check clean
+.PHONY: all test model-test cases bench rtl-checks rtl-checks-125 mutants coverage ci-flow early ci-flow-125 early-125 ci-flow-compact early-compact histogram-equivalence mutant-proofs mutant-scan-check clean
 
 all: test
 
@@ -52,6 +52,15 @@ early-125: ci-flow-125
 	signoff run $(GRADE_CONFIG) --early build/sat_engine_125/global_place.odb -D build=build/sat_engine_125 \
 	  -j $(THREADS) --out build/signoff/early_125
 
+# the compact derivative's flow through global placement with the same checks, and its early sign-off
+COMPACT_CONFIG := signoff/sat_engine_compact.toml
+ci-flow-compact:
+	@$(MAKE) --no-print-directory -f flow/sat_engine_compact.mk ci-flow THREADS=$(THREADS)
+
+early-compact: ci-flow-compact
+	signoff run $(COMPACT_CONFIG) --early build/sat_engine_compact_flow/global_place.odb \
+	  -D flow=build/sat_engine_compact_flow -D build=build/sat_engine_compact -j $(THREADS) --out build/signoff/early_compact
+
 # the grade's histogram against the base's, by induction
 histogram-equivalence:
 	@$(MAKE) --no-print-directory -f flow/sat_engine_125.mk histogram-equivalence
@@ -65,7 +74,8 @@ mutant-scan-check:
 	$(PYTHON) scripts/mutant_scan_check.py --work build/mutant_scan_check --threads 4
 
 # the test command of CI
-test: model-test rtl-checks rtl-checks-125 histogram-equivalence mutant-proofs ci-flow early ci-flow-125 early-125
+test: model-test rtl-checks rtl-checks-125 histogram-equivalence mutant-proofs ci-flow early ci-flow-125 early-125 \
+  ci-flow-compact early-compact
 
 clean:
-	rm -rf build/sat_engine build/sat_engine_125 build/signoff
+	rm -rf build/sat_engine build/sat_engine_125 build/sat_engine_compact_flow build/sat_engine_compact build/signoff

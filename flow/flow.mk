@@ -403,7 +403,7 @@ define revision_signoff
 	echo $$status > $$results/signoff.status
 endef
 
-.PHONY: signoff signoff-base signoff-eco signoff-grade handoff
+.PHONY: signoff signoff-base signoff-eco signoff-grade signoff-compact handoff
 # The base must come out as the layout of release 1.0.1, which is on the engineering samples
 BASE_DIGESTS ?= runs/base_1.0.1_digests.txt
 signoff-base: $(RESULTS)/views/views.done
@@ -417,14 +417,24 @@ GRADE_THREADS ?= 8
 signoff-grade:
 	@$(MAKE) --no-print-directory -f flow/sat_engine_125.mk signoff-125 RESULTS=$(GRADE_RESULTS) THREADS=$(GRADE_THREADS)
 
-# Both revisions and the grade: the ECO revision is built from the base's final database while the base is
-# signed off, and the grade alongside. The four-state simulation runs on the synthesized netlist for both
-# revisions, since the ECO leaves the logic as it is (its equivalence proof is part of its sign-off).
+# The compact derivative likewise, with its ECO stage in a build folder of its own
+COMPACT_FLOW_RESULTS ?= build/sat_engine_compact_flow
+COMPACT_RESULTS ?= build/sat_engine_compact
+COMPACT_THREADS ?= 6
+signoff-compact:
+	@$(MAKE) --no-print-directory -f flow/sat_engine_compact.mk compact-signoff RESULTS=$(COMPACT_FLOW_RESULTS) \
+	  ECO_RESULTS=$(COMPACT_RESULTS) THREADS=$(COMPACT_THREADS)
+
+# Both revisions, the grade and the derivative: the ECO revision is built from the base's final database while
+# the base is signed off, and the grade and the derivative alongside. The four-state simulation runs on the
+# synthesized netlist for both revisions, since the ECO leaves the logic as it is (its equivalence proof is
+# part of its sign-off).
 signoff:
-	@rm -f $(RESULTS)/signoff.status $(ECO_RESULTS)/signoff.status $(GRADE_RESULTS)/signoff.status
-	@$(MAKE) --no-print-directory -j3 signoff-base signoff-eco signoff-grade
+	@rm -f $(RESULTS)/signoff.status $(ECO_RESULTS)/signoff.status $(GRADE_RESULTS)/signoff.status \
+	  $(COMPACT_RESULTS)/signoff.status
+	@$(MAKE) --no-print-directory -j4 signoff-base signoff-eco signoff-grade signoff-compact
 	@$(MAKE) --no-print-directory handoff
-	@for results in $(RESULTS) $(ECO_RESULTS) $(GRADE_RESULTS); do \
+	@for results in $(RESULTS) $(ECO_RESULTS) $(GRADE_RESULTS) $(COMPACT_RESULTS); do \
 	  if [ "$$(cat $$results/signoff.status 2>/dev/null)" != 0 ]; then \
 	    echo "flow: sign-off of $$results is not clean"; failed=1; fi; \
 	done; exit $${failed:-0}

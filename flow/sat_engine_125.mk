@@ -127,15 +127,19 @@ $(RESULTS)/cts.odb: $(RESULTS)/cts.inputs
 	$(call run,cts_repair,$(OPENROAD_TCL) flow/cts_repair.tcl)
 
 # Global routing: SRAM inputs short of hold get their own delay cell ahead of hold repair. From here on, the
-# port delays count from the register nearest the clock's mean at the corner of each check.
+# port delays count from the register nearest the clock's mean at the corner of each check. The delay cells
+# start at the pin itself (SRAM_HOLD_REACH 0 um from the macro).
+SRAM_HOLD_REACH ?= 0
+FLOW_VARIABLES += SRAM_HOLD_REACH
+
 $(RESULTS)/global_route.inputs: $(RESULTS)/cts.odb flow-force
 	@$(STAMP) $@ $(RESULTS)/cts.odb flow/setup.tcl flow/metrics.tcl flow/sat_engine_125/global_route.tcl \
-	  flow/sat_engine_125/port_reference.tcl flow/sat_engine_125/port_buffers.tcl $(SDC_FILES) $(KIT_VIEWS) \
+	  flow/sat_engine_125/port_reference.tcl flow/sat_engine_125/port_buffers.tcl flow/sat_engine_125/hold_cells.tcl $(SDC_FILES) $(KIT_VIEWS) \
 	  --var CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) --var "ROUTING_ADJUSTMENTS=$(ROUTING_ADJUSTMENTS)" \
 	  --var "FILL_CELLS=$(FILL_CELLS)" --var HOLD_MARGIN=$(HOLD_MARGIN) --var SETUP_MARGIN=$(SETUP_MARGIN) \
 	  --var FLOW_SDC=$(FLOW_SDC) --var "PLACE_DONT_USE=$(PLACE_DONT_USE)" --var SLEW_MARGIN=$(SLEW_MARGIN) \
 	  --var CAP_MARGIN=$(CAP_MARGIN) --var ANTENNA_MARGIN=$(ANTENNA_MARGIN) --var HOLD_DELAY_CELL=$(HOLD_DELAY_CELL) \
-	  --var SRAM_HOLD_SETUP_ROOM=$(SRAM_HOLD_SETUP_ROOM)
+	  --var SRAM_HOLD_SETUP_ROOM=$(SRAM_HOLD_SETUP_ROOM) --var SRAM_HOLD_REACH=$(SRAM_HOLD_REACH)
 
 $(RESULTS)/global_route.odb: $(RESULTS)/global_route.inputs
 	$(call run,global_route,$(OPENROAD_TCL) flow/sat_engine_125/global_route.tcl)
@@ -144,7 +148,8 @@ $(RESULTS)/global_route.odb: $(RESULTS)/global_route.inputs
 # after the extracted parasitics
 $(RESULTS)/post_route.inputs: $(RESULTS)/routed.odb flow-force
 	@$(STAMP) $@ $(RESULTS)/routed.odb flow/setup.tcl flow/metrics.tcl flow/extract.tcl flow/sat_engine_125/post_route.tcl \
-	  flow/sat_engine_125/port_reference.tcl flow/sat_engine_125/port_buffers.tcl flow/clock_cells.tcl $(SDC_FILES) \
+	  flow/sat_engine_125/port_reference.tcl flow/sat_engine_125/port_buffers.tcl flow/sat_engine_125/hold_cells.tcl \
+	  flow/clock_cells.tcl $(SDC_FILES) \
 	  $(KIT_VIEWS) $(RCX_RULES) --var CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) \
 	  --var "ROUTING_ADJUSTMENTS=$(ROUTING_ADJUSTMENTS)" --var "FILL_CELLS=$(FILL_CELLS)" --var FLOW_SDC=$(FLOW_SDC) \
 	  --var "PLACE_DONT_USE=$(PLACE_DONT_USE)" --var SLEW_MARGIN=$(SLEW_MARGIN) \
@@ -152,7 +157,8 @@ $(RESULTS)/post_route.inputs: $(RESULTS)/routed.odb flow-force
 	  --var POST_ROUTE_HOLD_MARGIN=$(POST_ROUTE_HOLD_MARGIN) --var POST_ROUTE_ANTENNA_ROUNDS=$(POST_ROUTE_ANTENNA_ROUNDS) \
 	  --var POST_ROUTE_HOLD_CELL=$(POST_ROUTE_HOLD_CELL) --var POST_ROUTE_SRAM_HOLD_MARGIN=$(POST_ROUTE_SRAM_HOLD_MARGIN) \
 	  --var SRAM_HOLD_SETUP_ROOM=$(SRAM_HOLD_SETUP_ROOM) --var HOLD_DELAY_CELL=$(HOLD_DELAY_CELL) \
-	  --var ANTENNA_MARGIN=$(ANTENNA_MARGIN) --var PORT_NET_REACH=$(PORT_NET_REACH)
+	  --var ANTENNA_MARGIN=$(ANTENNA_MARGIN) --var PORT_NET_REACH=$(PORT_NET_REACH) \
+	  --var SRAM_HOLD_REACH=$(SRAM_HOLD_REACH)
 
 $(RESULTS)/post_route.odb: $(RESULTS)/post_route.inputs
 	$(call run,extract_routed,env EXTRACT_STAGE=routed $(OPENROAD_TCL) flow/extract.tcl)

@@ -1,7 +1,7 @@
 # Flow settings of sat_engine_compact, the base's RTL in at most 2.78 mm2; stages and scripts are the grade's
 DESIGN ?= sat_engine
 DESIGN_JSON ?= design.json
-RESULTS ?= build/sat_engine_compact
+RESULTS ?= build/sat_engine_compact_flow
 CLOCK_PERIOD_PS ?= 8696
 PINNED_ORIENT ?=
 
@@ -35,6 +35,12 @@ GRID_VIAS ?= LB0 44 64 144 LB1 44 64 144 LB2 44 64 144 LB3 48 96 144 LB4 48 96 1
 # trunk has a buffer at each end only. The SRAM groups are named, since LB1 and LB4 share a clock-pin x.
 TRUNK_SPACING ?= 600
 SRAM_CLOCK_GROUPS ?= {LB0 LB1 LB3 H0 H2} {LB2 LB4 LB5 H1 H3}
+
+# Placement: the halos leave a free area that the cells fill to 0.74, the placer's least feasible density
+PLACE_DENSITY ?= 0.75
+
+# The SRAM hold cells after global routing start just past the halo, where the line-buffer pins face the channel
+SRAM_HOLD_REACH ?= 41
 
 # Constraints: the derivative's clocks under the grade's rules, the base's port budgets and reset bounds
 FLOW_SDC ?= constraints/sat_engine_compact/flow.sdc
@@ -83,9 +89,25 @@ $(RESULTS)/cts.inputs: $(RESULTS)/scan.odb flow-force
 	  --var SETUP_MARGIN=$(SETUP_MARGIN) --var FLOW_SDC=$(FLOW_SDC) --var "PLACE_DONT_USE=$(PLACE_DONT_USE)" \
 	  --var CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) --var "SRAM_CLOCK_GROUPS=$(SRAM_CLOCK_GROUPS)"
 
-# Sign-off of the derivative with the project's own checks, on this build folder
+# ECO stage: the last slew and hold misses of the routed database, mended by the ECO revision's script on the
+# flow's final database, with clock wires, ports and the grid held as routed. Views and sign-off read its
+# output. The stage shares the derivative's sign-off configuration, so the script's check of the power feed
+# points compares that file with itself.
 COMPACT_CONFIG ?= signoff/sat_engine_compact.toml
-.PHONY: signoff-compact
-signoff-compact: override SIGNOFF_ARGS += -D build=$(RESULTS)
-signoff-compact: $(RESULTS)/views/views.done
-	$(call revision_signoff,$(COMPACT_CONFIG),$(RESULTS),build/signoff/sat_engine_compact,$(VIEW_FUNC_SDC),$(SIGNOFF_JOBS))
+ECO_DESIGN ?= sat_engine_compact
+ECO_BASE ?= $(RESULTS)
+ECO_RESULTS ?= build/sat_engine_compact
+ECO_SDC ?= $(FLOW_SDC)
+ECO_THREADS ?= 6
+ECO_CONFIG ?= $(COMPACT_CONFIG)
+SIGNOFF_CONFIG ?= $(COMPACT_CONFIG)
+include eco/eco.mk
+ECO_SDC_FILES = $(SDC_FILES)
+
+$(eval $(call revision_views,$(ECO_RESULTS),$(VIEW_NAME),$(VIEW_FUNC_SDC),$(SDC_FILES),$(VIEW_NAME)))
+
+# Sign-off of the derivative with the project's own checks, on the ECO stage's output
+.PHONY: compact-signoff
+compact-signoff: override SIGNOFF_ARGS += -D build=$(ECO_RESULTS) -D flow=$(RESULTS)
+compact-signoff: $(ECO_RESULTS)/views/views.done
+	$(call revision_signoff,$(COMPACT_CONFIG),$(ECO_RESULTS),build/signoff/sat_engine_compact,$(VIEW_FUNC_SDC),$(SIGNOFF_JOBS),check_frozen_layout)

@@ -11,6 +11,8 @@ REVISIONS = {
     "sat_engine": {"func": "constraints/func.sdc", "shift": "constraints/shift.sdc"},
     "sat_engine_eco": {"func": "eco/constraints/func.sdc", "shift": "eco/constraints/shift.sdc"},
     "sat_engine_125": {"func": "constraints/sat_engine_125/func.sdc", "shift": "constraints/sat_engine_125/shift.sdc"},
+    "sat_engine_compact": {"func": "constraints/sat_engine_compact/func.sdc",
+                           "shift": "constraints/sat_engine_compact/shift.sdc"},
 }
 CORNERS = ("slow", "fast")
 

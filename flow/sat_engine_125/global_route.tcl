@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/metrics.tcl
 source flow/sat_engine_125/port_reference.tcl
 source flow/sat_engine_125/port_buffers.tcl
+source flow/sat_engine_125/hold_cells.tcl
 
 set ::clock_tree_built 1
 load_stage cts
@@ -34,8 +35,6 @@ port_reference fast
 # tree and after routing, ahead of hold repair. Hold repair had put a 0.66 ns cell for lane 3's B_DIN[21]
 # into the count cone that it shares with write_data[21:31], and once routed that cone was the worst setup
 # path (+0.032 ns at sign-off, with B_DIN[21] then 0.46 ns over its hold).
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set short_pins {}
 foreach pin [get_pins -of_objects [get_cells -filter "is_memory == 1"] -filter "direction == input"] {
   if {[get_property $pin is_register_clock]} {
@@ -50,10 +49,8 @@ foreach pin [get_pins -of_objects [get_cells -filter "is_memory == 1"] -filter "
 }
 set sram_delays 0
 foreach {pin slack} $short_pins {
-  set box [[sta::sta_to_db_pin $pin] getBBox]
   incr sram_delays
-  insert_buffer -buffer_cell $::env(HOLD_DELAY_CELL) -load_pins [list $pin] \
-    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+  insert_buffer -buffer_cell $::env(HOLD_DELAY_CELL) -load_pins [list $pin] -location [hold_cell_location $pin] \
     -buffer_name global_route_sram_hold_$sram_delays -net_name global_route_sram_hold_${sram_delays}_net
   puts "global_route: [get_full_name $pin] at [format %.3f $slack] ns takes global_route_sram_hold_$sram_delays"
 }

@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/metrics.tcl
 source flow/sat_engine_125/port_reference.tcl
 source flow/sat_engine_125/port_buffers.tcl
+source flow/sat_engine_125/hold_cells.tcl
 
 set ::clock_tree_built 1
 # Each pass starts from the last one's database and extracted parasitics. The SDC waits for the parasitics
@@ -56,7 +57,6 @@ global_route -start_incremental
 # which read -0.011 ns here and -0.018 ns after routing. Each SRAM input under POST_ROUTE_SRAM_HOLD_MARGIN
 # with setup room to spare gets a delay cell of its own at the pin, as after the clock tree. insert_buffer keeps
 # the estimator's state; cells made in OpenDB here stopped design repair (EST-0104).
-set dbu [$block getDbUnitsPerMicron]
 set short_pins {}
 foreach pin [get_pins -of_objects [get_cells -filter "is_memory == 1"] -filter "direction == input"] {
   if {[get_property $pin is_register_clock]} {
@@ -102,12 +102,10 @@ foreach pin $ends {
 # -0.070 ns to +0.001 ns at sign-off.
 set pin_delays [dict create sram 0 port 0]
 foreach {pin slack kind} $short_pins {
-  set box [[sta::sta_to_db_pin $pin] getBBox]
   dict incr pin_delays $kind
   set name post_route_${kind}_hold_[dict get $pin_delays $kind]
   set cell [expr {$slack < 0 ? $::env(HOLD_DELAY_CELL) : $::env(POST_ROUTE_HOLD_CELL)}]
-  insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+  insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [hold_cell_location $pin] \
     -buffer_name $name -net_name ${name}_net
   puts "post_route: [get_full_name $pin] at [format %.3f $slack] ns takes $name ($cell)"
 }
