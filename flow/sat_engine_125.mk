@@ -130,7 +130,8 @@ $(RESULTS)/cts.odb: $(RESULTS)/cts.inputs
 # port delays count from the register nearest the clock's mean at the corner of each check. The delay cells
 # start at the pin itself (SRAM_HOLD_REACH 0 um from the macro).
 SRAM_HOLD_REACH ?= 0
-FLOW_VARIABLES += SRAM_HOLD_REACH
+HOLD_REPAIR_PARASITICS ?= routes
+FLOW_VARIABLES += SRAM_HOLD_REACH HOLD_REPAIR_PARASITICS
 
 $(RESULTS)/global_route.inputs: $(RESULTS)/cts.odb flow-force
 	@$(STAMP) $@ $(RESULTS)/cts.odb flow/setup.tcl flow/metrics.tcl flow/sat_engine_125/global_route.tcl \
@@ -139,7 +140,8 @@ $(RESULTS)/global_route.inputs: $(RESULTS)/cts.odb flow-force
 	  --var "FILL_CELLS=$(FILL_CELLS)" --var HOLD_MARGIN=$(HOLD_MARGIN) --var SETUP_MARGIN=$(SETUP_MARGIN) \
 	  --var FLOW_SDC=$(FLOW_SDC) --var "PLACE_DONT_USE=$(PLACE_DONT_USE)" --var SLEW_MARGIN=$(SLEW_MARGIN) \
 	  --var CAP_MARGIN=$(CAP_MARGIN) --var ANTENNA_MARGIN=$(ANTENNA_MARGIN) --var HOLD_DELAY_CELL=$(HOLD_DELAY_CELL) \
-	  --var SRAM_HOLD_SETUP_ROOM=$(SRAM_HOLD_SETUP_ROOM) --var SRAM_HOLD_REACH=$(SRAM_HOLD_REACH)
+	  --var SRAM_HOLD_SETUP_ROOM=$(SRAM_HOLD_SETUP_ROOM) --var SRAM_HOLD_REACH=$(SRAM_HOLD_REACH) \
+	  --var HOLD_REPAIR_PARASITICS=$(HOLD_REPAIR_PARASITICS)
 
 $(RESULTS)/global_route.odb: $(RESULTS)/global_route.inputs
 	$(call run,global_route,$(OPENROAD_TCL) flow/sat_engine_125/global_route.tcl)

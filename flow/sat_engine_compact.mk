@@ -42,6 +42,10 @@ PLACE_DENSITY ?= 0.75
 # The SRAM hold cells after global routing start just past the halo, where the line-buffer pins face the channel
 SRAM_HOLD_REACH ?= 41
 
+# Hold repair at global routing on the routes' parasitics read back from a file, since rerouting around each
+# new cell in these rows took longer than the stage's hour
+HOLD_REPAIR_PARASITICS ?= spef
+
 # Constraints: the derivative's clocks under the grade's rules, the base's port budgets and reset bounds
 FLOW_SDC ?= constraints/sat_engine_compact/flow.sdc
 SDC_FILES ?= $(wildcard constraints/sat_engine_compact/*.sdc) constraints/ports_func.sdc constraints/ports_shift.sdc \

@@ -31,6 +31,21 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
 port_reference fast
 
+# Hold repair on the routes' parasitics as written to a file and read back, where HOLD_REPAIR_PARASITICS is
+# spef. With the routes themselves, each hold cell reroutes the nets around it, and in the compact
+# derivative's rows, filled to about 0.75, 516 endpoints had not reached their first pass after 40 minutes.
+# Nets made by the repair are timed on their Steiner trees until the incremental route.
+set spef_hold [expr {$::env(HOLD_REPAIR_PARASITICS) eq "spef"}]
+if {$spef_hold} {
+  estimate_parasitics -global_routing -spef_file $results/global_route_estimate.spef
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results/global_route_estimate_$corner.spef
+  }
+  port_reference fast
+  global_route -start_incremental
+}
+
 # SRAM inputs short of hold with setup room to spare get a delay cell of their own at the pin, as after the
 # tree and after routing, ahead of hold repair. Hold repair had put a 0.66 ns cell for lane 3's B_DIN[21]
 # into the count cone that it shares with write_data[21:31], and once routed that cone was the worst setup
@@ -56,7 +71,9 @@ foreach {pin slack} $short_pins {
 }
 puts "global_route: $sram_delays SRAM inputs with a delay cell of their own"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-global_route -start_incremental
+if {!$spef_hold} {
+  global_route -start_incremental
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
