@@ -193,6 +193,68 @@ set ctrl_trunk [build_trunk clk_ctrl {*}$ctrl_centre]
 set ctrl_roots [split_tap clk_ctrl [$block findNet [lindex $ctrl_trunk end]] {*}$ctrl_centre]
 set roots [concat $core_roots $ctrl_roots]
 
+# Branches whose sinks lie in more than one region of CLOCK_REGIONS (name and box in die microns, the free
+# rows between macro rows) get a tree per region. A buffer at the branch's root drives one buffer per region,
+# placed on the region's sink nearest their centre, and the tree builder works below those. Built over the
+# whole branch, its H-tree put branch points on the line-buffer rows, moved them to the nearest free row, and
+# its wires crossed the rows up to four times through the corridors (clk_core skew 0.945 ns on the global
+# routes of the compact derivative).
+proc region_of {x y} {
+  set best ""
+  set nearest ""
+  foreach {name left bottom right top} $::env(CLOCK_REGIONS) {
+    set dx [expr {max(0.0, $left - $x, $x - $right)}]
+    set dy [expr {max(0.0, $bottom - $y, $y - $top)}]
+    set distance [expr {$dx + $dy}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set best $name
+    }
+  }
+  return $best
+}
+
+proc split_regions {net_name} {
+  set net [$::block findNet $net_name]
+  set places [dict create]
+  foreach iterm [input_iterms $net] {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+    dict lappend places [region_of $x $y] [list $x $y $iterm]
+  }
+  if {[dict size $places] < 2} {
+    return [list $net_name]
+  }
+  set driver_box [[[$net getFirstOutput] getInst] getBBox]
+  set root_net [add_buffer clock_region_root_[incr ::region_roots] $::env(CTS_ROOT_BUFFER) \
+    [expr {[$driver_box xMax] / double($::dbu) + 3.0}] [expr {[$driver_box yMin] / double($::dbu)}] $net]
+  set region_nets {}
+  dict for {region members} $places {
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set spot [lindex [lsort -real -index 2 [lmap member $members {
+      list {*}[lrange $member 0 1] [expr {abs([lindex $member 0] - $centre_x) + abs([lindex $member 1] - $centre_y)}]
+    }]] 0]
+    set region_net [add_buffer clock_region_[incr ::region_buffers] $::env(CTS_ROOT_BUFFER) \
+      [lindex $spot 0] [lindex $spot 1] $root_net]
+    foreach member $members {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $region_net
+    }
+    puts "clock regions: $net_name, [llength $members] sinks in $region on [$region_net getName]"
+    lappend region_nets [$region_net getName]
+  }
+  return $region_nets
+}
+
+if {[info exists ::env(CLOCK_REGIONS)] && [llength $::env(CLOCK_REGIONS)]} {
+  set region_roots 0
+  set region_buffers 0
+  set roots [concat {*}[lmap root $roots {split_regions $root}]]
+}
+
 # The trunks keep the default width. With double width and spacing, the routed database was clean, but the
 # post-route stage's detailed routing twice left clk_core_trunk_3_net open (Min_Area pieces on Metal4 and
 # Metal5), though none of its pins had changed; no other net was broken.

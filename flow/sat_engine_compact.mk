@@ -36,6 +36,12 @@ GRID_VIAS ?= LB0 44 64 144 LB1 44 64 144 LB2 44 64 144 LB3 48 96 144 LB4 48 96 1
 TRUNK_SPACING ?= 600
 SRAM_CLOCK_GROUPS ?= {LB0 LB1 LB3 H0 H2} {LB2 LB4 LB5 H1 H3}
 
+# A branch with sinks on both sides of a line-buffer row gets a tree per region: the rows below LB3 to LB5,
+# the channel, the rows above LB0 to LB2 (the line-buffer keep-outs end at y 347.57, 618.91, 872.95 and
+# 1,144.29 um), and the east region beyond their halos at x 1,380 um
+CLOCK_REGIONS ?= south 10.08 11.34 1380 347.57 channel 10.08 618.91 1380 872.95 \
+  north 10.08 1144.29 1380 1455.30 east 1380 11.34 1856.16 1455.30
+
 # Placement: the halos leave a free area that the cells fill to 0.74, the placer's least feasible density
 PLACE_DENSITY ?= 0.75
 
@@ -91,7 +97,8 @@ $(RESULTS)/cts.inputs: $(RESULTS)/scan.odb flow-force
 	  --var HOLD_DELAY_CELL=$(HOLD_DELAY_CELL) --var SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER) \
 	  --var SRAM_HOLD_SETUP_ROOM=$(SRAM_HOLD_SETUP_ROOM) --var SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) \
 	  --var SETUP_MARGIN=$(SETUP_MARGIN) --var FLOW_SDC=$(FLOW_SDC) --var "PLACE_DONT_USE=$(PLACE_DONT_USE)" \
-	  --var CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) --var "SRAM_CLOCK_GROUPS=$(SRAM_CLOCK_GROUPS)"
+	  --var CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) --var "SRAM_CLOCK_GROUPS=$(SRAM_CLOCK_GROUPS)" \
+	  --var "CLOCK_REGIONS=$(CLOCK_REGIONS)"
 
 # ECO stage: the last slew and hold misses of the routed database, mended by the ECO revision's script on the
 # flow's final database, with clock wires, ports and the grid held as routed. Views and sign-off read its

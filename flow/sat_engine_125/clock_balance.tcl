@@ -38,6 +38,21 @@ proc branch_roots {clock} {
   return $roots
 }
 
+# A branch split by region has a root of its own for each region
+proc region_roots {net_name} {
+  set found {}
+  foreach iterm [input_iterms [$::block findNet $net_name]] {
+    set inst [$iterm getInst]
+    if {![string match clock_region_root_* [$inst getName]]} {
+      continue
+    }
+    foreach region [input_iterms [[$inst findITerm X] getNet]] {
+      lappend found [[[[$region getInst] findITerm X] getNet] getName]
+    }
+  }
+  return [expr {[llength $found] ? $found : [list $net_name]}]
+}
+
 # Balance by hand at the slow corner: each root gets buffers until its sinks' mean latency is within
 # BALANCE_TOLERANCE of the latest root of clk_core; then clk_ctrl's trunk gets buffers until its latest root
 # matches too
@@ -132,8 +147,8 @@ proc delay_root {net_name count} {
   }
 }
 
-set core_roots [branch_roots clk_core]
-set ctrl_roots [branch_roots clk_ctrl]
+set core_roots [concat {*}[lmap root [branch_roots clk_core] {region_roots $root}]]
+set ctrl_roots [concat {*}[lmap root [branch_roots clk_ctrl] {region_roots $root}]]
 set roots [concat $core_roots $ctrl_roots]
 set ctrl_port_net [[[$block findBTerm clk_ctrl] getNet] getName]
 set timing_pins {}
