@@ -52,6 +52,12 @@ SRAM_HOLD_REACH ?= 41
 # new cell in these rows took longer than the stage's hour
 HOLD_REPAIR_PARASITICS ?= spef
 
+# Post-route repair: each antenna round reroutes for about 7 minutes at 6 threads, and rounds 3 and 4 of the
+# third floorplan met the same Metal2 ratio on one net (220.12) without change, so three rounds are kept and
+# the ECO stage and sign-off see what is left. The stage took over an hour, the base's limit per stage.
+POST_ROUTE_ANTENNA_ROUNDS ?= 3
+TIMEOUT ?= 5400
+
 # Constraints: the derivative's clocks under the grade's rules, the base's port budgets and reset bounds
 FLOW_SDC ?= constraints/sat_engine_compact/flow.sdc
 SDC_FILES ?= $(wildcard constraints/sat_engine_compact/*.sdc) constraints/ports_func.sdc constraints/ports_shift.sdc \
