@@ -404,7 +404,7 @@ define revision_signoff
 	echo $$status > $$results/signoff.status
 endef
 
-.PHONY: signoff signoff-base signoff-eco signoff-grade signoff-compact handoff
+.PHONY: signoff signoff-base signoff-eco signoff-grade signoff-compact handoff handoff-compact
 # The base must come out as the layout of release 1.0.1, which is on the engineering samples
 BASE_DIGESTS ?= runs/base_1.0.1_digests.txt
 signoff-base: $(RESULTS)/views/views.done
@@ -429,13 +429,14 @@ signoff-compact:
 # Both revisions, the grade and the derivative: the ECO revision is built from the base's final database while
 # the base is signed off, and the grade and the derivative alongside. The four-state simulation runs on the
 # synthesized netlist for both revisions, since the ECO leaves the logic as it is (its equivalence proof is
-# part of its sign-off).
+# part of its sign-off). A design that fails leaves the others to finish, and the run then fails.
 signoff:
 	@rm -f $(RESULTS)/signoff.status $(ECO_RESULTS)/signoff.status $(GRADE_RESULTS)/signoff.status \
 	  $(COMPACT_RESULTS)/signoff.status
-	@$(MAKE) --no-print-directory -j4 signoff-base signoff-eco signoff-grade signoff-compact
-	@$(MAKE) --no-print-directory handoff
-	@for results in $(RESULTS) $(ECO_RESULTS) $(GRADE_RESULTS) $(COMPACT_RESULTS); do \
+	@$(MAKE) --no-print-directory -k -j4 signoff-base signoff-eco signoff-grade signoff-compact; \
+	  $(MAKE) --no-print-directory handoff || failed=1; \
+	  $(MAKE) --no-print-directory handoff-compact || failed=1; \
+	  for results in $(RESULTS) $(ECO_RESULTS) $(GRADE_RESULTS) $(COMPACT_RESULTS); do \
 	  if [ "$$(cat $$results/signoff.status 2>/dev/null)" != 0 ]; then \
 	    echo "flow: sign-off of $$results is not clean"; failed=1; fi; \
 	done; exit $${failed:-0}
