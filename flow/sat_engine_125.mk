@@ -75,7 +75,8 @@ FLOW_VARIABLES += CORRELATION_DRIVERS
 # Placement: the SRAM capture flops are put in front of their DOUT pins ahead of legalization, and every port
 # buffer beside its pin. A port net may reach PORT_NET_REACH (um) from its pin.
 PORT_NET_REACH ?= 50
-FLOW_VARIABLES += PORT_NET_REACH
+PORT_BUFFERS_FIRM ?= 0
+FLOW_VARIABLES += PORT_NET_REACH PORT_BUFFERS_FIRM
 
 $(RESULTS)/placed.inputs: $(RESULTS)/global_place.odb flow-force
 	@$(STAMP) $@ $(RESULTS)/global_place.odb flow/setup.tcl flow/metrics.tcl flow/sat_engine_125/place.tcl flow/mirror.tcl \
@@ -141,7 +142,7 @@ $(RESULTS)/global_route.inputs: $(RESULTS)/cts.odb flow-force
 	  --var FLOW_SDC=$(FLOW_SDC) --var "PLACE_DONT_USE=$(PLACE_DONT_USE)" --var SLEW_MARGIN=$(SLEW_MARGIN) \
 	  --var CAP_MARGIN=$(CAP_MARGIN) --var ANTENNA_MARGIN=$(ANTENNA_MARGIN) --var HOLD_DELAY_CELL=$(HOLD_DELAY_CELL) \
 	  --var SRAM_HOLD_SETUP_ROOM=$(SRAM_HOLD_SETUP_ROOM) --var SRAM_HOLD_REACH=$(SRAM_HOLD_REACH) \
-	  --var HOLD_REPAIR_PARASITICS=$(HOLD_REPAIR_PARASITICS)
+	  --var HOLD_REPAIR_PARASITICS=$(HOLD_REPAIR_PARASITICS) --var PORT_BUFFERS_FIRM=$(PORT_BUFFERS_FIRM)
 
 $(RESULTS)/global_route.odb: $(RESULTS)/global_route.inputs
 	$(call run,global_route,$(OPENROAD_TCL) flow/sat_engine_125/global_route.tcl)
@@ -160,7 +161,7 @@ $(RESULTS)/post_route.inputs: $(RESULTS)/routed.odb flow-force
 	  --var POST_ROUTE_HOLD_CELL=$(POST_ROUTE_HOLD_CELL) --var POST_ROUTE_SRAM_HOLD_MARGIN=$(POST_ROUTE_SRAM_HOLD_MARGIN) \
 	  --var SRAM_HOLD_SETUP_ROOM=$(SRAM_HOLD_SETUP_ROOM) --var HOLD_DELAY_CELL=$(HOLD_DELAY_CELL) \
 	  --var ANTENNA_MARGIN=$(ANTENNA_MARGIN) --var PORT_NET_REACH=$(PORT_NET_REACH) \
-	  --var SRAM_HOLD_REACH=$(SRAM_HOLD_REACH)
+	  --var SRAM_HOLD_REACH=$(SRAM_HOLD_REACH) --var PORT_BUFFERS_FIRM=$(PORT_BUFFERS_FIRM)
 
 $(RESULTS)/post_route.odb: $(RESULTS)/post_route.inputs
 	$(call run,extract_routed,env EXTRACT_STAGE=routed $(OPENROAD_TCL) flow/extract.tcl)

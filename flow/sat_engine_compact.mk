@@ -52,6 +52,10 @@ SRAM_HOLD_REACH ?= 41
 # new cell in these rows took longer than the stage's hour
 HOLD_REPAIR_PARASITICS ?= spef
 
+# Port buffers stay where placement put them from the clock tree on, since the global-route stage's hold
+# cells crowd the south pin stretch
+PORT_BUFFERS_FIRM ?= 1
+
 # Post-route repair: each antenna round reroutes for about 7 minutes at 6 threads, and rounds 3 and 4 of the
 # third floorplan met the same Metal2 ratio on one net (220.12) without change, so three rounds are kept and
 # the ECO stage and sign-off see what is left. The stage took over an hour, the base's limit per stage.
@@ -104,7 +108,7 @@ $(RESULTS)/cts.inputs: $(RESULTS)/scan.odb flow-force
 	  --var SRAM_HOLD_SETUP_ROOM=$(SRAM_HOLD_SETUP_ROOM) --var SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) \
 	  --var SETUP_MARGIN=$(SETUP_MARGIN) --var FLOW_SDC=$(FLOW_SDC) --var "PLACE_DONT_USE=$(PLACE_DONT_USE)" \
 	  --var CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) --var "SRAM_CLOCK_GROUPS=$(SRAM_CLOCK_GROUPS)" \
-	  --var "CLOCK_REGIONS=$(CLOCK_REGIONS)"
+	  --var "CLOCK_REGIONS=$(CLOCK_REGIONS)" --var PORT_BUFFERS_FIRM=$(PORT_BUFFERS_FIRM)
 
 # ECO stage: the last slew and hold misses of the routed database, mended by the ECO revision's script on the
 # flow's final database, with clock wires, ports and the grid held as routed. Views and sign-off read its

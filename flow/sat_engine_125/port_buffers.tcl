@@ -69,13 +69,26 @@ proc buffer_port_pins {buffer_cell} {
 # Ports that joined their net after placement (the scan inputs) are held too
 proc hold_port_nets {} {
   set held 0
+  set fixed 0
   foreach {bterm net} [signal_ports] {
     if {[$net getITermCount] && ![$net isDoNotTouch]} {
       $net setDoNotTouch 1
       incr held
     }
+    # With PORT_BUFFERS_FIRM at 1 the legalizer leaves the port buffers where placement put them. In the
+    # compact derivative's south pin stretch, the hold cells of the global-route stage pushed the buffer of
+    # s_axi_wstrb[1] from 12.9 to 64.0 um from its pin.
+    if {[info exists ::env(PORT_BUFFERS_FIRM)] && $::env(PORT_BUFFERS_FIRM)} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[is_buffer_cell $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus FIRM
+          incr fixed
+        }
+      }
+    }
   }
-  puts "hold_port_nets: $held more port nets held"
+  puts "hold_port_nets: $held more port nets held, $fixed port buffers fixed in place"
 }
 
 # Every cell on a port net within reach (um) of its pin, and an input's only cell a buffer
