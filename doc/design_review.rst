@@ -322,7 +322,8 @@ Review of the sat_engine_compact floorplan
 The floorplan and clocking plan of sat_engine_compact was checked against its limits, the requirements
 and the kit's macro, technology and Liberty views, without running a flow. Its eight findings are below,
 with the fix now in the specification's section on the derivative. The last column says which of the
-tests have run, on the two floorplans of ``runs/compact_floorplan.rst``.
+tests have run, on the floorplans of ``runs/compact_floorplan.rst`` and ``runs/compact_route.rst``. Rows
+C9 to C11 are risks that the layout runs found, not the review.
 
 .. list-table::
    :header-rows: 1
@@ -344,8 +345,9 @@ tests have run, on the two floorplans of ``runs/compact_floorplan.rst``.
        each end (trunk spacing 600 um). The specification states that no signal crosses a macro north
        to south.
      - The derivative's flow through the clock tree and global route: floorplan 2 routes with no
-       overflow, S2 included (``runs/compact_floorplan.rst``). Insertion and skew from ``clock_report``
-       not measured yet
+       overflow, S2 included (``runs/compact_floorplan.rst``). ``clock_report`` on the global routes gave
+       2.915 ns of insertion on floorplan 2 and 2.248 ns on floorplan 3 (``runs/compact_route.rst``); not
+       yet measured on a routed layout
    * - C2
      - The gaps between line-buffer macros and the east mouth are the only ways across the
        line-buffer rows, and the plan gave them no budget. The gap between LB4 and LB5 alone was to
@@ -370,7 +372,7 @@ tests have run, on the two floorplans of ``runs/compact_floorplan.rst``.
        1,466.64 um (2,737,102 um2), 1.5% and six rows under the limit.
      - Floorplans 1 and 2: ``check_floorplan.py`` passes after placement (65.2%) and the tree
        (67.6 and 67.7%). The placer raised the density from 0.60 to 0.74, so the sizing at 0.60 does not
-       hold and stays open. Early sign-off not run
+       hold; the derivative now places at 0.75. Early sign-off passes, but an early run judges no goals
    * - C4
      - Five VSS straps crossed H2 and H3, so their VSS! pins take 200 vias, not the 160 that the plan
        expected.
@@ -396,8 +398,8 @@ tests have run, on the two floorplans of ``runs/compact_floorplan.rst``.
      - minor
      - The derivative's settings name the groups, LB0, LB1, LB3, H0, H2 and LB2, LB4, LB5, H1, H3,
        with the farthest SRAM 0.68 mm and 0.86 mm from its group buffer.
-     - The clock tree stage of both floorplans ran with the named groups. Not yet seen to fail on a
-       bad group, and ``clock_report`` not run
+     - The clock tree stage of all three floorplans ran with the named groups, and ``clock_report`` ran
+       on the global routes (row C9). Not yet seen to fail on a bad group
    * - C7
      - The plan gave no pin layers or spans, so the pin counts could not be checked against the edges
        nor the east pins against H1 and H3, which are flush east.
@@ -416,3 +418,33 @@ tests have run, on the two floorplans of ``runs/compact_floorplan.rst``.
        ``layout_digests`` against release 1.0.1's digests in the base's.
      - Those own checks in the derivative's sign-off, and the base's sign-off with ``layout_digests``.
        Not run yet
+   * - C9
+     - The layout runs found that the placer spreads most units over several of the regions that the
+       line-buffer rows separate, and that the tree builder then put branch points on those rows and
+       moved them to the nearest free row. On floorplan 2's global routes the window registers' branch
+       ran from its gate in the channel to the north band and back, and ``clk_core`` skew was 0.945 ns.
+     - serious
+     - A clock tree per region (``CLOCK_REGIONS``): each branch with sinks in more than one region gets
+       a root buffer and one buffer per region, the tree builder works below each, and the balance step
+       balances the regions' trees.
+     - ``clock_report`` on the tree database with the global routes' parasitics: 0.945 ns on floorplan 2,
+       0.458 ns on floorplan 3 (``runs/compact_route.rst``). Sign-off's own ``clock_report`` on the
+       routed layout is in the derivative's sign-off
+   * - C10
+     - In the derivative's rows the global-route stage's hold steps did not finish: each SRAM delay cell
+       at a line-buffer pin legalized the whole block (two minutes a cell), and hold repair on the
+       routes rerouted the nets around every cell it added (no pass done after 22 minutes).
+     - moderate
+     - The SRAM delay cells start 41 um out from the macro, past the halo (``SRAM_HOLD_REACH``), and hold
+       repair times the nets on the routes' parasitics read back from a file
+       (``HOLD_REPAIR_PARASITICS``). Both settings keep the grade as it was.
+     - Floorplans 2 and 3 through the global-route stage, 17 and 19 minutes at 6 threads; the grade's
+       global-route, routed and post-route databases byte for byte those of its run of record
+   * - C11
+     - The global-route stage's hold cells crowded the south pin stretch, and their legalization pushed
+       the buffer of ``s_axi_wstrb[1]`` from 12.9 to 64.0 um from its pin, over the 50 um that the
+       models' lumped port net allows, so the post-route stage stopped on its port-net check.
+     - moderate
+     - Port buffers are fixed in place from the clock tree on (``PORT_BUFFERS_FIRM``); the grade keeps
+       its default.
+     - Floorplan 3's flow with the setting, started from placement; not finished

@@ -193,3 +193,32 @@ cell. Each input check is a table over the transition at the pin, from 0.01 to 0
 sign-off correlates the models with flat timing for ``sg13g2_buf_1``, ``sg13g2_buf_4`` and
 ``sg13g2_buf_16`` on every data input, within 5 ps (2.9 ps at most in release 1.1.1). The base's rule
 on the driver does not apply to the grade.
+
+Derivative sat_engine_compact
+-----------------------------
+
+The compact derivative has the base's function, ports, pin sides, clocks, resets, port budgets and
+10-cycle latency in a smaller outline, under the qualification stepping's rules from the start (60 ps of
+hold uncertainty, 1.0 ns maximum transition). Its views name their cell ``sat_engine_compact``. The pin
+places below are read from the third floorplan's database (``runs/compact_route.rst``).
+
+=====================  ============================================================================
+item                   value
+=====================  ============================================================================
+die                    1,866.24 x 1,466.64 um (2,737,102 um2, 1.272:1)
+core                   (10.08, 11.34) to (1,856.16, 1,455.30) um
+macros                 LB0 to LB2 and LB3 to LB5 in two rows around the pixel channel, H0 and H1 on
+                       the north edge, H2 and H3 on the south edge
+west pins              37 ``pix_`` on Metal3, centres y 624.96 to 866.88 um
+east pins              57 ``res_`` on Metal3, centres y 462.84 to 1,003.80 um
+north pins             18 ``d2d_`` on Metal2, centres x 851.52 to 1,014.72 um
+south pins             106 ``s_axi_``, 2 ``rst_``, 26 ``scan_`` and the clocks on Metal2, centres x
+                       738.72 to 1,128.48 um, ``clk_core`` at 903.36 um and ``clk_ctrl`` at 1,128.48 um
+=====================  ============================================================================
+
+The base's supply rule applies unchanged. The chip's grid crosses the block with at least one VDD and
+one VSS strap in every 200 um of its height, and the derivative's sign-off judges IR drop with feed points
+at those crossings only (252 VDD and 259 VSS points on its 36 VDD and 37 VSS TopMetal1 straps).
+
+The derivative's clock latency at each corner and its delivered SDC files come from its sign-off and its
+views, which have not been built yet; the README gives the state of its flow.

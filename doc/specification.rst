@@ -492,7 +492,8 @@ channel takes the rest (360.50 um).
 At global routing this outline overflowed in the south band between H3 and LB5, the only way east for
 the south pins' wires below the lower line-buffer row. The second floorplan moves LB3 to LB5 up by seven
 rows, so the south band is 76.46 um and the channel 334.04 um, with the die, the grid's via counts and
-the rest as above (``runs/compact_floorplan.rst``).
+the rest as above (``runs/compact_floorplan.rst``). The third keeps that outline and builds a clock
+tree per region, as the clock section below says (``runs/compact_route.rst``).
 
 The channel holds P0 to P5, 197,355 um2 of the base's cells as placed at b6d65a8 (each unnamed cell
 counted with the registers it drives), 32,150 um2 of it in registers such as ``reference_x`` that the
@@ -518,7 +519,7 @@ Pins keep the base's layers and tracks and are spread evenly, at most 10 um apar
 =====  ====================================================  ======  ====================  =======
 side   ports                                                 layer   span (die, um)        pitch
 =====  ====================================================  ======  ====================  =======
-west   37 ``pix_``                                           Metal3  y 562.45 to 902.95    8.82 um
+west   37 ``pix_``                                           Metal3  y 618.91 to 872.95    6.72 um
 east   57 ``res_``                                           Metal3  y 271.11 to 1,195.53  9.66 um
 north  18 ``d2d_``                                           Metal2  x 735.57 to 1,130.67  9.60 um
 south  106 ``s_axi_``, 26 ``scan_``, 2 ``clk_``, 2 ``rst_``  Metal2  x 735.57 to 1,130.67  2.88 um
@@ -587,6 +588,14 @@ farthest register is 1.65 mm from the tap against 1.90 mm in the base, whose 1,0
 2.52 ns, so we plan insertion at 1.8 to 2.3 ns and skew under 0.45 ns, with ``clk_ctrl`` within 0.3 ns
 of ``clk_core``.
 
+The placer spreads most units over several of the regions that the line-buffer rows separate, and a tree
+built over a whole branch puts branch points on those rows, which then move to the nearest free row. Its
+wires then cross a row through a corridor up to four times, a detour that the placement estimate does not
+see (0.945 ns of ``clk_core`` skew on the second floorplan's global routes). Each branch with sinks in
+more than one region therefore gets a ``sg13g2_buf_16`` at its root and one per region (south of LB3 to
+LB5, the channel, north of LB0 to LB2, and east of x 1,380 um), with a tree below each, and the balance
+step balances the regions' trees. Only the root's wire to each region buffer crosses a row.
+
 Timing budgets across the distances
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -618,20 +627,25 @@ the repeaters on the P0 and P8 routes are planned for 0.595 ns at the pins rathe
 Checks and risks
 ~~~~~~~~~~~~~~~~
 
-None of the derivative's runs has been made yet. ``scripts/check_floorplan.py`` will show the outline,
-utilization, macros, keep-outs, pins and grid vias in its CI flow through global placement and in its
-sign-off. Its early sign-off will give ``die_area_um2``, and the congestion report of its global route
-the load of the corridors and the mouth. The own checks of its sign-off cover the rest:
+The runs so far are in ``runs/compact_floorplan.rst`` and ``runs/compact_route.rst``.
+``scripts/check_floorplan.py`` shows the outline, utilization, macros, keep-outs, pins and grid vias in
+its CI flow through global placement and in its sign-off. Its early sign-off gives ``die_area_um2``, and
+the congestion report of its global route the load of the corridors and the mouth. The own checks of its sign-off cover the rest:
 ``clock_report``, ``hold_share``, ``scan_shift_sim`` through every chain, ``four_state_sim`` and
 ``reset_clear_timing``, with sign-off's slew check at the SRAM pins. The base's sign-off keeps its own
 check ``layout_digests`` against release 1.0.1's digests, which shows that the base is unchanged. The
 risks we see are these:
 
 - Rows 55% full placed and 61.5% routed (base 34% and 37%), so the base's placement density of 0.60
-  leaves little room, and Metal2 and Metal3 will be busier than the base's 49.6% and 38.4%.
+  leaves little room, and Metal2 and Metal3 will be busier than the base's 49.6% and 38.4%. In the runs
+  the rows outside the halos took the cells at 0.74 at least, so the derivative places at 0.75.
 - The channel's size rests on an attribution of the base's placement, and the six spare rows are for it.
 - The crossing budget holds only while the register file stays east of the mouth. West of it, the
-  shortest path of its 96 bits runs through S2, which they would nearly fill.
+  shortest path of its 96 bits runs through S2, which they would nearly fill. In the runs the placer put
+  it beside the AXI pins, and global routing still had no overflow.
+- The placer spreads units across the line-buffer rows, so a tree per region is what keeps the clock
+  wires out of the corridors. Data paths that cross a row take the same detours, unseen until global
+  routing.
 
 Scan and test
 -------------

@@ -210,6 +210,9 @@ from another pin of side S``).
 Not run or still open
 ---------------------
 
+The list below is as this record left it. ``runs/compact_route.rst`` takes it up: the global-route stage
+now finishes, the density is set to 0.75, and a third floorplan builds a clock tree per region.
+
 - Floorplan 2's global-route stage has not completed, so there is no ``global_route.odb``, hold repair,
   antenna repair or fill, and the figures at global routing are from the session above. The SRAM
   hold-cell step must become faster in this density before the stage can run, or the rows must be less

@@ -64,3 +64,9 @@ grade125_2ed73c0,2026-12-21,2ed73c0,signoff,0.251,0.000,0.011,0,0,711840
 release_b6d65a8,2026-12-21,b6d65a8,signoff,0.101,0.000,0.010,0,0,717107
 release_eco_b6d65a8,2026-12-21,b6d65a8,signoff,0.093,0.000,0.050,0,0,719591
 grade125_b6d65a8,2026-12-21,b6d65a8,signoff,0.312,0.000,0.017,0,0,714727
+compact_fp1,2026-12-21,fd1f83b+,cts,0.557,0.000,0.040,-,-,722966
+compact_fp1,2026-12-21,fd1f83b+,global_route,-,-,-,57,-,-
+compact_fp2_analysis,2026-12-21,fd1f83b+,global_route,0.078,0.000,-0.114,0,-,-
+compact_fp2,2026-12-21,f863669,global_route,0.069,0.000,-0.093,0,-,735062
+compact_fp3,2026-12-21,a1cda32,global_route,0.133,0.000,0.040,0,-,725297
+compact_fp3,2026-12-21,a1cda32,routed,0.006,0.000,-0.053,0,0,725297

@@ -12,7 +12,7 @@ six single-port and four two-port SRAM macros and an AXI4-Lite control port.
 
 The specification, with floorplan and clocking, is [doc/specification.rst](doc/specification.rst);
 ports and registers are in [doc/interface.rst](doc/interface.rst), integration notes for both
-revisions and the grade in [doc/integration.rst](doc/integration.rst), and the design review's findings and their
+revisions, the grade and the derivative's outline and pins in [doc/integration.rst](doc/integration.rst), and the design review's findings and their
 tests in [doc/design_review.rst](doc/design_review.rst).
 
 ## Release 1.1.1
@@ -139,24 +139,36 @@ CI checks with coverage and mutants. It builds into `build/sat_engine_125/` thro
 
 ## Derivative sat_engine_compact (in progress)
 
-sat_engine_compact is the next derivative: the base's released RTL, clocks, ports and latency in a die
-of at most 2.78 mm2, 20% below release 1.0's, under the qualification stepping's rules, with its
-locked limits in `signoff/sat_engine_compact.limits.toml`. It is not signed off and has no layout
-past global routing. Its floorplan and clocking plan, reviewed before any layout work (review rows C1
-to C8 in [doc/design_review.rst](doc/design_review.rst)), are in the specification's section on the
-derivative: the line-buffer macros unturned in two rows around the pixel channel, the histogram macros
-on the north and south edges, in 1,866.24 x 1,466.64 um (2,737,102 um2, 1.272:1). It builds through
+sat_engine_compact is the next derivative, planned as release 1.2: the base's released RTL, clocks,
+ports and latency in a die of at most 2.78 mm2, 20% below release 1.0's, under the qualification
+stepping's rules, with its locked limits in `signoff/sat_engine_compact.limits.toml`. Its floorplan and
+clocking plan, reviewed before any layout work (review rows C1 to C10 in
+[doc/design_review.rst](doc/design_review.rst)), are in the specification's section on the derivative:
+the line-buffer macros unturned in two rows around the pixel channel, the histogram macros on the north
+and south edges, in 1,866.24 x 1,466.64 um (2,737,102 um2, 1.272:1). It builds through
 `flow/sat_engine_compact.mk`, which runs the grade's stage scripts and sets the base's floorplan, grid,
-pin and clock scripts for the new arrangement; the base and the grade rebuild byte for byte through the
-clock tree with those scripts.
+pin and clock scripts for the new arrangement, and ends with the ECO script as a stage of its own. The
+base's and the grade's databases come out byte for byte as in their run of record through the clock tree
+(base) and through post-route repair (grade) with those scripts.
 
-Of two floorplans tried, the plan as written overflowed at global routing (57, all in the gap between
-H3 and LB5). The second, with a deeper south band, routes globally with no overflow and +0.078 ns of
-setup after repair, but its global-route stage does not finish: the step that gives short-of-hold SRAM
-inputs a delay cell takes about two minutes a pin in rows filled to 0.74 to 0.78
-([runs/compact_floorplan.rst](runs/compact_floorplan.rst)). Open: that stage, the placement density,
-the register file's place, a third floorplan if needed, detailed routing, the ECO stage, sign-off, its
-column below, and its place in `make signoff` and `make test`.
+Three floorplans were tried ([runs/compact_floorplan.rst](runs/compact_floorplan.rst),
+[runs/compact_route.rst](runs/compact_route.rst)). The plan as written overflowed at global routing
+between H3 and LB5. The second, with a deeper south band, routed globally, but its clock trees crossed
+the line-buffer rows through the corridors, for 0.945 ns of `clk_core` skew on the global routes. The
+third builds a clock tree per region and had 0.458 ns. The global-route stage's two hold steps, which
+could not finish in these rows, now start the SRAM delay cells past the halo and repair hold on the
+routes' parasitics read back from a file.
+
+The third floorplan routes with no violation left, with +0.006 ns of setup and -0.053 ns of hold on the
+extracted wires before post-route repair. Its post-route stage then stopped on the port-net check,
+because the global-route stage's hold cells had pushed the buffer of `s_axi_wstrb[1]` 64 um from its
+pin; port buffers are now fixed in place from the clock tree on, and that run was started but had not
+finished when these figures were written. So the derivative has no final database, ECO stage, views or
+sign-off yet, and no column in the targets below. `make signoff` builds it beside the released designs
+with `-k`, so that its failure leaves them to finish; `make test` carries it through global placement
+and its early sign-off, which passes. Open: the post-route stage, one antenna net that three rounds of
+diodes did not mend, the ECO stage, sign-off and its own checks, the layout picture, the clock latency
+for the integration notes, and a run of record of all four designs for release 1.2.
 
 ## Targets
 
@@ -243,21 +255,27 @@ the flow through global placement with its checks (`make ci-flow`: unconstrained
 constraints that match nothing, illegal macros, unconnected supplies, then
 `scripts/check_floorplan.py`), and `signoff run --early` on the placed database. It does the same for
 the 125 MHz grade (`make rtl-checks-125`, `make ci-flow-125`, `make early-125`) and proves the grade's
-histogram module equivalent to the base's (`make histogram-equivalence`).
+histogram module equivalent to the base's (`make histogram-equivalence`). The compact derivative, whose
+RTL is the base's, gets its flow through global placement with the same checks and its early sign-off
+(`make ci-flow-compact`, `make early-compact`).
 
 `make signoff` is the run of record. From a clean checkout it builds the base revision to GDS, then
-the ECO revision from the base's final database while the base is signed off, and the 125 MHz grade
+the ECO revision from the base's final database while the base is signed off, the 125 MHz grade
 beside them in `build/sat_engine_125/` (through `flow/sat_engine_125.mk`, at 8 threads, the count
-its layout was closed at), and runs
-`signoff run` on `signoff/sat_engine.toml`, `signoff/sat_engine_eco.toml` and
-`signoff/sat_engine_125.toml` with the project's own checks on each (listed in
-`build/<design>/reports/own_checks.txt`); `make handoff` then gathers the views of all three in
+its layout was closed at), and the compact derivative through `flow/sat_engine_compact.mk` at 6 threads,
+its flow in `build/sat_engine_compact_flow/` and its ECO stage in `build/sat_engine_compact/`. It runs
+`signoff run` on `signoff/sat_engine.toml`, `signoff/sat_engine_eco.toml`,
+`signoff/sat_engine_125.toml` and `signoff/sat_engine_compact.toml` with the project's own checks on each
+(listed in `build/<design>/reports/own_checks.txt`); `make handoff` then gathers the views of all four in
 `build/handoff/`. `SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, the figures that sign-off's
 record check compares with, and the file is committed with the run. Release 1.0.1's run of record was
 made before the grade joined this target, so it built and signed off the two revisions only; release
 1.1's built all three.
-With the base at 8 threads and the grade at 8, the run asks for 16 threads in its first hour and 8 to
-14 after it, on 15 cores. Release 1.1.1's run of record took 3 hours and 54 minutes.
+The four start together, so the run asks for 22 threads in its first hour (base 8, grade 8, derivative
+6) and up to 4 for the ECO and 6 for each sign-off run after it, on 15 cores. Most flow steps run on one
+thread: with three flows asking for 20 threads between them, the one-minute load average on this machine
+stayed between 5 and 16 (sampled each minute for 27 minutes). Release 1.1.1's run of record, with three designs, took 3 hours and 54 minutes; no run of record
+of all four has been made yet.
 
 `make handoff` also writes, under each revision's `reports/`, the models' correlation with flat timing,
 the pins' antenna data and the comparison of the hand-off views, which name the grade's cell
@@ -269,7 +287,9 @@ Other targets: `make cases` regenerates the bench's test cases from the model; `
 `make final`, `make gds` and `make views` run the base flow stage by stage into `build/sat_engine/`
 (each stage reruns only when the content of its inputs changes); `make eco` runs the ECO script into
 `build/sat_engine_eco/`; `make eco-start-figures` gives the ECO's starting figures on the base.
-`make -f flow/sat_engine_125.mk STAGE` runs the grade's flow into `build/sat_engine_125/`.
+`make -f flow/sat_engine_125.mk STAGE` runs the grade's flow into `build/sat_engine_125/`, and
+`make -f flow/sat_engine_compact.mk STAGE` the derivative's into `build/sat_engine_compact_flow/`, where
+`eco` runs its ECO stage and `compact-signoff` its sign-off.
 `scripts/power_sources.py` regenerates the power feed points of both sign-off configurations when the
 grid changes. `build/` may be a link to a cache folder; nothing under it is committed.
 
