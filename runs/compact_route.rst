@@ -2,10 +2,10 @@ sat_engine_compact from global routing to GDS
 =============================================
 
 This record carries floorplan 2 of ``runs/compact_floorplan.rst`` through global routing and on to GDS.
-Three things had to change on the way: the global-route stage's two hold steps, which could not finish in
-the derivative's rows, and the clock trees, which crossed the line-buffer rows. The third floorplan is the
-second one with a clock tree per region. Every run below was made in build folders under /var/cache,
-outside the repository, at 6 threads, from the commits named with each figure; each took the earlier
+Several things had to change on the way: the global-route stage's two hold steps, which could not finish
+in the derivative's rows, the clock trees, which crossed the line-buffer rows, and the port buffers' places.
+The third floorplan is the second one with a clock tree per region. Every flow run below was made in build
+folders under /var/cache, outside the repository, at 6 threads, from the commits named with each figure; each took the earlier
 record's synthesized netlist, whose inputs had not changed. Setup is at the slow corner and hold at the
 fast one.
 
@@ -20,14 +20,13 @@ target to about 0.80. Placed setup is +0.683 ns on the threshold sweep.
 Hold steps at global routing
 ----------------------------
 
-The stage's SRAM hold cells took about two minutes each in floorplan 2. The log showed a legalization of
-all 45,280 cells before each cell at a line-buffer pin and none before those at the histogram pins. The
-line-buffer pins lie 40 um from the nearest row, since the rows are cut under the halos, so
-``insert_buffer -location`` at the pin found no legal site nearby and legalized the whole block. Cells at
-the histogram pins, whose halos the rows reach on the pin side, went in at once. ``SRAM_HOLD_REACH`` now
-moves the place 41 um out from the macro's edge at the pin, just past the halo; it is 0 for the grade, whose
-cells start at the pin as before. With it the 26 cells of floorplan 2 went in without a legalization of
-the block.
+The stage's SRAM hold cells took about two minutes each in floorplan 2. After a global route,
+``insert_buffer -location`` legalizes each new cell, and the log showed a legalization of all 45,280
+cells before each cell at a line-buffer pin, which lies 40 um from the nearest row because the rows are
+cut under the halos. The cells at the histogram pins went in at once; why was not looked into.
+``SRAM_HOLD_REACH`` now moves the place 41 um out from the macro's edge at the pin, just past the halo. It
+is 0 for the grade, whose cells start at the pin as before. With it the 26 cells of floorplan 2 went in
+with no legalization of the block between them.
 
 Hold repair was next. After 22 minutes in ``repair_timing -hold``, 416 endpoints at -0.370 ns, it had not
 printed its first pass. A stack sample showed why::
@@ -53,7 +52,7 @@ repairs them on extracted wires.
 Clock skew on the global routes
 -------------------------------
 
-Floorplan 2's clock trees met every target on the placement estimate, and missed skew badly on the global
+Floorplan 2's clock trees were balanced on the placement estimate, and missed skew badly on the global
 routes. ``scripts/clock_report.py`` on its tree database with the global routes' parasitics (slow corner)::
 
     clock       sinks  srams  min_ns mean_ns  max_ns skew_ns  latest sink
@@ -71,8 +70,8 @@ back down to the channel through a corridor. The ungated branch zigzagged as wel
 
 The tree builder sets its branch points over the whole branch without regard to the macros and moves one
 that lands on a macro to the nearest free row. At 0.75 the placer spreads most units over several regions
-(window registers 130 in the channel, 46 in the north band and 80 between H0 and H1; the threshold unit's
-in all five), so many branch points fell on a line-buffer row, and their wires crossed it through a
+(window registers 130 in the channel, 46 in the north band and 80 between H0 and H1, and the threshold
+unit's registers north, south, in the channel and east), so many branch points fell on a line-buffer row, and their wires crossed it through a
 corridor up to four times. The placement estimate takes the straight line over the macro, so the balance
 step could not see the detour.
 
@@ -121,7 +120,7 @@ Detailed routing and post-route repair
 
 Floorplan 3 routed in 30 minutes with no violation left after seven iterations (12,348 after the first).
 On the extracted wires setup was +0.006 ns and hold -0.053 ns, and 191 pins were over the 1.0 ns
-transition limit, up to 1.608 ns on nets that cross a line-buffer row through a corridor::
+transition limit, up to 1.608 ns::
 
     Pin                                     Limit     Slew    Slack
     place14896/A                            1.000    1.608   -0.608 (VIOLATED)
