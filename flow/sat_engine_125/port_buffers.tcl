@@ -75,14 +75,16 @@ proc hold_port_nets {} {
       $net setDoNotTouch 1
       incr held
     }
-    # With PORT_BUFFERS_FIRM at 1 the legalizer leaves the port buffers where placement put them. In the
-    # compact derivative's south pin stretch, the hold cells of the global-route stage pushed the buffer of
+    # With PORT_BUFFERS_FIRM at 1 the legalizer leaves the port buffers where placement put them, and
+    # repair leaves their size, since a resized fixed buffer overlapped its neighbour. In the compact
+    # derivative's south pin stretch, the hold cells of the global-route stage pushed the buffer of
     # s_axi_wstrb[1] from 12.9 to 64.0 um from its pin.
     if {[info exists ::env(PORT_BUFFERS_FIRM)] && $::env(PORT_BUFFERS_FIRM)} {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[is_buffer_cell $inst] && [$inst getPlacementStatus] eq "PLACED"} {
           $inst setPlacementStatus FIRM
+          $inst setDoNotTouch 1
           incr fixed
         }
       }
