@@ -146,25 +146,34 @@ The buffer of ``s_axi_wstrb[1]`` was 12.9 um from its pin after placement and 64
 global-route stage, whose 43 SRAM delay cells and 178 hold cells go in unlegalized and are legalized
 together; many of them sit on the AXI inputs in the south pin stretch, and the legalizer moved the port
 buffer out of their way. ``PORT_BUFFERS_FIRM`` now fixes every port buffer in place from the clock tree
-on (c91a32a); the grade's default leaves them as they were.
+on (c91a32a); the grade's default leaves them as they were. In the first run with it, design repair at
+global routing resized ``input17324`` in place over its neighbour, and the legalizer, which may not move
+a fixed cell, stopped the stage::
+
+    [WARNING DPL-0005] Overlap check failed (1).
+     input17324 (sg13g2_buf_1) overlaps input17323 (sg13g2_buf_2)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+So the fixed port buffers keep their size as well (7b7b265).
 
 Not run or still open
 ---------------------
 
-- Floorplan 3 with port buffers fixed (c91a32a) was started from placement at the end of the session that
-  wrote this record and had not reached global routing when the record was written. There is no
-  post-route database yet, so no final database, ECO stage, views or sign-off of the derivative, no
-  layout picture and no figure for its targets column.
+- Floorplan 3 with port buffers fixed and kept at their size (7b7b265) was started from placement at the
+  end of the session that wrote this record and had not reached global routing when the record was
+  written. There is no post-route database yet, so no final database, ECO stage, views or sign-off of the
+  derivative, no layout picture and no figure for its targets column.
 - The antenna net ``u_pitch_interpolator/group_near[4]`` (Metal2 ratio 220.12 at ``_51230_/A0``)
   survived three rounds of diodes. Why the diodes did not change its ratio was not looked into.
 - Setup on the extracted wires before post-route repair was +0.006 ns, on the threshold sweep's
   segment select into the multiplier operands, which cross the east region.
 - The SPEF-based hold repair leaves short endpoints once the new cells are routed (-0.093 ns on
   floorplan 2's stage); the post-route stage repairs them on extracted wires.
-- The grade was rebuilt byte for byte through global routing with ``HOLD_REPAIR_PARASITICS`` and
-  ``CLOCK_REGIONS`` (c91a32a's ``PORT_BUFFERS_FIRM`` not yet), and through post-route repair with
-  ``SRAM_HOLD_REACH``; the base through the clock tree with ``CLOCK_REGIONS``. Later stages were not
-  rebuilt; their scripts did not change for either.
+- The grade was rebuilt byte for byte through global routing with ``HOLD_REPAIR_PARASITICS``,
+  ``CLOCK_REGIONS`` and ``PORT_BUFFERS_FIRM`` as of c91a32a, and through post-route repair with
+  ``SRAM_HOLD_REACH``; the base through the clock tree with ``CLOCK_REGIONS``. 7b7b265 changes only the
+  branch that the grade's default skips. Later stages were not rebuilt; their scripts did not change for
+  either.
 - Early sign-off of the derivative passed lock, constrained, exceptions and sdc on floorplan 2's placed
   database, with placement not applicable (``make early-compact``, also part of ``make test``). An early
   run does not judge the goals, so ``die_area_um2`` has no sign-off figure yet.

@@ -162,11 +162,12 @@ routes' parasitics read back from a file.
 The third floorplan routes with no violation left, with +0.006 ns of setup and -0.053 ns of hold on the
 extracted wires before post-route repair. Its post-route stage then stopped on the port-net check,
 because the global-route stage's hold cells had pushed the buffer of `s_axi_wstrb[1]` 64 um from its
-pin; port buffers are now fixed in place from the clock tree on, and that run was started but had not
-finished when these figures were written. So the derivative has no final database, ECO stage, views or
+pin. Port buffers are now fixed in place and at their size from the clock tree on, and that run was
+started but had not finished when these figures were written. So the derivative has no final database, ECO stage, views or
 sign-off yet, and no column in the targets below. `make signoff` builds it beside the released designs
 with `-k`, so that its failure leaves them to finish; `make test` carries it through global placement
-and its early sign-off, which passes. Open: the post-route stage, one antenna net that three rounds of
+and its early sign-off, which passes; `.ci/run` of 09b585e took 25 minutes with it, beside two layout
+runs on this machine. Open: the post-route stage, one antenna net that three rounds of
 diodes did not mend, the ECO stage, sign-off and its own checks, the layout picture, the clock latency
 for the integration notes, and a run of record of all four designs for release 1.2.
 
