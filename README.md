@@ -142,14 +142,14 @@ CI checks with coverage and mutants. It builds into `build/sat_engine_125/` thro
 sat_engine_compact is the next derivative, planned as release 1.2: the base's released RTL, clocks,
 ports and latency in a die of at most 2.78 mm2, 20% below release 1.0's, under the qualification
 stepping's rules, with its locked limits in `signoff/sat_engine_compact.limits.toml`. Its floorplan and
-clocking plan, reviewed before any layout work (review rows C1 to C10 in
-[doc/design_review.rst](doc/design_review.rst)), are in the specification's section on the derivative:
+clocking plan, reviewed before any layout work (review rows C1 to C8 in
+[doc/design_review.rst](doc/design_review.rst), with C9 to C11 from the layout runs), are in the specification's section on the derivative:
 the line-buffer macros unturned in two rows around the pixel channel, the histogram macros on the north
 and south edges, in 1,866.24 x 1,466.64 um (2,737,102 um2, 1.272:1). It builds through
 `flow/sat_engine_compact.mk`, which runs the grade's stage scripts and sets the base's floorplan, grid,
-pin and clock scripts for the new arrangement, and ends with the ECO script as a stage of its own. The
-base's and the grade's databases come out byte for byte as in their run of record through the clock tree
-(base) and through post-route repair (grade) with those scripts.
+pin and clock scripts for the new arrangement, and ends with the ECO script as a stage of its own. With
+those scripts the base's databases come out byte for byte as in its run of record through the clock tree,
+and the grade's through global routing.
 
 Three floorplans were tried ([runs/compact_floorplan.rst](runs/compact_floorplan.rst),
 [runs/compact_route.rst](runs/compact_route.rst)). The plan as written overflowed at global routing
@@ -163,13 +163,15 @@ The third floorplan routes with no violation left, with +0.006 ns of setup and -
 extracted wires before post-route repair. Its post-route stage then stopped on the port-net check,
 because the global-route stage's hold cells had pushed the buffer of `s_axi_wstrb[1]` 64 um from its
 pin. Port buffers are now fixed in place and at their size from the clock tree on, and that run was
-started but had not finished when these figures were written. So the derivative has no final database, ECO stage, views or
-sign-off yet, and no column in the targets below. `make signoff` builds it beside the released designs
-with `-k`, so that its failure leaves them to finish; `make test` carries it through global placement
-and its early sign-off, which passes; `.ci/run` of 09b585e took 25 minutes with it, beside two layout
-runs on this machine. Open: the post-route stage, one antenna net that three rounds of
-diodes did not mend, the ECO stage, sign-off and its own checks, the layout picture, the clock latency
-for the integration notes, and a run of record of all four designs for release 1.2.
+started but had not finished when these figures were written. So the derivative has no final database,
+ECO stage, views or sign-off yet, and no column in the targets below.
+
+`make signoff` builds it beside the released designs with `-k`, so that its failure leaves them to
+finish, and then fails as a whole while the derivative's flow stops. `make test` carries it through global placement and its early sign-off, which passes, and
+`.ci/run` of 09b585e took 25 minutes with it, beside two layout runs on this machine. Open are the
+post-route stage, one antenna net that three rounds of diodes did not mend, the ECO stage, sign-off and
+its own checks, the layout picture, the clock latency for the integration notes, and a run of record of
+all four designs for release 1.2.
 
 ## Targets
 
