@@ -160,7 +160,7 @@ Not run or still open
 ---------------------
 
 - Floorplan 3 with port buffers fixed and kept at their size (7b7b265) was started from placement at the
-  end of the session that wrote this record and had not reached global routing when the record was
+  end of the work that this record describes and had not reached global routing when the record was
   written. There is no post-route database yet, so no final database, ECO stage, views or sign-off of the
   derivative, no layout picture and no figure for its targets column.
 - The antenna net ``u_pitch_interpolator/group_near[4]`` (Metal2 ratio 220.12 at ``_51230_/A0``)

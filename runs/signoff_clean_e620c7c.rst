@@ -7,8 +7,8 @@ commit's choice of SRAM hold pins left one SRAM data input at -0.016 ns in a par
 runs/closure.rst), so the run was stopped, the clone was fast-forwarded to e620c7c, which changes only
 ``flow/post_route.tcl``, and ``make signoff`` was started again. The content stamps of every stage up to
 detailed routing were unchanged, so make reran from the post-route stage on, exactly as a fresh clone of
-e620c7c would have. The clone had no ``../shared`` beside it, so sign-off's lock check had nothing to
-compare (N/A); the lock check passed in the working tree of ca690b6 with the same locked files.
+e620c7c would have. The clone had no copy of the locked limits' originals beside it, so sign-off's lock
+check had nothing to compare (N/A); the lock check passed in the working tree of ca690b6 with the same locked files.
 
 Times at 8 threads: synthesis to detailed routing 31 minutes, post-route stage and final step 15, base
 sign-off 39 (DRC 29 of it), the ECO's two rounds 27 alongside the base's sign-off, then the ECO's
