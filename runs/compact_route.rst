@@ -160,9 +160,13 @@ Not run or still open
 ---------------------
 
 - Floorplan 3 with port buffers fixed and kept at their size (7b7b265) was started from placement at the
-  end of the work that this record describes and had not reached global routing when the record was
-  written. There is no post-route database yet, so no final database, ECO stage, views or sign-off of the
-  derivative, no layout picture and no figure for its targets column.
+  end of the work that this record describes. Its global-route stage finished in 13 minutes with no
+  overflow, 49 SRAM delay cells and 255 hold cells (178 before), and setup -0.170 ns and hold -0.030 ns
+  at its end, against +0.133 and +0.040 ns without fixed port buffers; its worst setup path is still the
+  sweep's segment select into ``operand_a[21]``. Why the hold cells grew by 77 was not looked into.
+  Detailed routing had started when the record was written. There is no post-route database yet, so no
+  final database, ECO stage, views or sign-off of the derivative, no layout picture and no figure for its
+  targets column.
 - The antenna net ``u_pitch_interpolator/group_near[4]`` (Metal2 ratio 220.12 at ``_51230_/A0``)
   survived three rounds of diodes. Why the diodes did not change its ratio was not looked into.
 - Setup on the extracted wires before post-route repair was +0.006 ns, on the threshold sweep's

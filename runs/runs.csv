@@ -70,3 +70,4 @@ compact_fp2_analysis,2026-12-21,fd1f83b+,global_route,0.078,0.000,-0.114,0,-,-
 compact_fp2,2026-12-21,f863669,global_route,0.069,0.000,-0.093,0,-,735062
 compact_fp3,2026-12-21,a1cda32,global_route,0.133,0.000,0.040,0,-,725297
 compact_fp3,2026-12-21,a1cda32,routed,0.006,0.000,-0.053,0,0,725297
+compact_fp3_firm,2026-12-21,7b7b265,global_route,-0.170,-1.451,-0.030,0,-,727368

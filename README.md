@@ -162,8 +162,9 @@ routes' parasitics read back from a file.
 The third floorplan routes with no violation left, with +0.006 ns of setup and -0.053 ns of hold on the
 extracted wires before post-route repair. Its post-route stage then stopped on the port-net check,
 because the global-route stage's hold cells had pushed the buffer of `s_axi_wstrb[1]` 64 um from its
-pin. Port buffers are now fixed in place and at their size from the clock tree on, and that run was
-started but had not finished when these figures were written. So the derivative has no final database,
+pin. Port buffers are now fixed in place and at their size from the clock tree on. That run passed
+global routing with no overflow but -0.170 ns of setup at the stage's end, and was in detailed routing
+when these figures were written. So the derivative has no final database,
 ECO stage, views or sign-off yet, and no column in the targets below.
 
 `make signoff` builds it beside the released designs with `-k`, so that its failure leaves them to
