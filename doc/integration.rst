@@ -13,7 +13,8 @@ single-cycle synchronous path and none has a synchronizer. The edges of the two 
 up to 150 ps apart at the block's pins, in either direction; the block's constraints allow for that
 on every path between them. The two reset pins may be driven
 asynchronously; each is synchronized in its own domain, and ``d2d_ready`` shows when the core is out
-of reset. After a core reset the engine is disabled until software writes ``COMMIT``, and beats in
+of reset. Outside scan mode a reset pin must stay low for at least one full period of its clock,
+because a shorter pulse may be missed. After a core reset the engine is disabled until software writes ``COMMIT``, and beats in
 the first 512 cycles are not compared while the histogram banks are cleared.
 
 Clock latency and port budgets

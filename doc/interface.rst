@@ -145,8 +145,10 @@ The slave serves one transaction at a time. A write is taken when ``s_axi_awvali
 together for one cycle, and ``s_axi_bvalid`` rises in the cycle after that and holds until
 ``s_axi_bready``. A read is taken when ``s_axi_arvalid`` is high and no write is waiting:
 ``s_axi_arready`` is high one cycle later for one cycle, and ``s_axi_rvalid`` rises in the cycle after
-that, holding ``s_axi_rdata`` until ``s_axi_rready``. When a read and a write are both offered in the
-same cycle the write is served first and the read afterwards. No new request is taken while a
+that, holding ``s_axi_rdata`` until ``s_axi_rready``. A write waits once ``s_axi_awvalid`` and
+``s_axi_wvalid`` are both high, and a read offered while only one of them is high is taken first.
+When a read and a write are both offered in the same cycle the write is served first and the read
+afterwards. No new request is taken while a
 response waits.
 
 Byte strobes are honoured; an out-of-range value is clamped after the bytes are merged. Bits [1:0]
@@ -162,7 +164,8 @@ Registers
 ---------
 
 Every register is 32 bits wide; unlisted bits read 0 and ignore writes. Defaults are the values after
-a control reset.
+a control reset, and for ``STATUS``, ``FRAME_COUNT`` and ``THR_CURRENT``, which belong to the core, after
+a core reset. A control reset leaves these three alone.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +279,15 @@ a control reset.
 
 The ``STATUS`` sticky bits, ``FRAME_COUNT``, ``THR_CURRENT``, ``LOW_COUNT`` and the busy and clean bits
 belong to the core and read their reset values during a core reset. A read returns the value of the
-core register one control cycle before ``s_axi_rvalid`` rises.
+core register one control cycle before ``s_axi_rvalid`` rises. ``FRAME_COUNT`` changes 2 core cycles
+after the edge that samples the ``pix_eof`` beat, and ``PITCH_SATURATED`` is set 2 cycles after the beat
+that saturates. ``THR_CURRENT`` loads, and ``FRAME_SKIPPED`` and ``SWEEP_OVERRUN`` are set, 8 cycles after
+the edge that samples the ``pix_sof`` beat.
+
+``CLEAR_BUSY`` shows the clear of both banks after a core reset. It is 1 for the 520 cycles from the
+first ``clk_core`` edge after the release, and 0 during the reset and during the clear of a dirty bank.
+``SWEEP_BUSY`` is 1 while a sweep waits or runs, from the end of a histogrammed frame until its sweep
+completes.
 
 Requests that meet
 ------------------

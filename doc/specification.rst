@@ -200,8 +200,8 @@ x reference
 The window holds the last WINDOW_DEPTH pixels of the stream in flip-flops, the current beat
 included, and shifts by four pixels on every beat. The x pitch accumulator p (Q7.16) loads
 clamp(``PITCH_X``) on the ``pix_sol`` beat of each row and, on every other beat of the row, becomes
-p + ``DRIFT_X`` saturated to the range 1.0 to WINDOW_DEPTH - 4. A saturation sets the sticky status
-bit ``PITCH_SATURATED``. All four lanes of a beat use the same p.
+p + ``DRIFT_X`` saturated to the range 1.0 to WINDOW_DEPTH - 4. A saturation on a beat of a frame
+sets the sticky status bit ``PITCH_SATURATED``. All four lanes of a beat use the same p.
 
 With n the integer part of p and fx its fraction bits 15 to 8 (an 8-bit weight), lane k's x
 reference is
@@ -274,7 +274,7 @@ of its 256 words, and cleared when a frame starts counting into it.
 - At a frame start the engine switches to the other bank if it is clean, and the frame is
   histogrammed. Otherwise the frame runs unhistogrammed, gives no new thresholds, keeps the bank,
   and sets the sticky status bit ``FRAME_SKIPPED``. A frame that starts with the engine disabled is
-  unhistogrammed and sets no status bit.
+  unhistogrammed and sets neither ``FRAME_SKIPPED`` nor ``SWEEP_OVERRUN``.
 - At the end of a histogrammed frame the threshold unit sweeps the retired bank, reading and
   clearing every word. A completed sweep sets the bank's clean bit.
 - A dirty bank that is neither in use nor waiting for a sweep (after a missing frame end, a frame
@@ -283,8 +283,11 @@ of its 256 words, and cleared when a frame starts counting into it.
 
 The sweep and the clears use the histogram pipelines only in cycles in which no beat occupies the
 update stage, so they yield to the live frame. They work on the bank that the frame does not use, so
-no data is shared. A sweep takes at most 330 free cycles after the frame end and a clear at most 260,
-so with the 1,024-cycle frame gap both finish before the next frame. If a frame starts while a sweep
+no data is shared. A sweep takes at most 330 free cycles after the frame end and a clear at most 260.
+Sweeps and clears run one at a time in the order they arise, and a job that waits behind another
+takes up to that job's remaining cycles longer. A sweep queued behind the clear of an abandoned bank,
+for example, ends up to 590 free cycles after its frame end. Both still finish inside the 1,024-cycle
+frame gap. If a frame starts while a sweep
 is still running or waiting, the sticky status bit ``SWEEP_OVERRUN`` is set, the sweep finishes
 later, and its thresholds load at the frame start after it finishes.
 
@@ -339,8 +342,9 @@ after its ``pix_eof``) and no sweep is running or about to start. ``COMMIT`` the
 Every beat of a frame, including the last ones still in the pipeline at its ``pix_eof``, is
 segmented and flagged with that frame's configuration, and the thresholds computed from a frame use
 that frame's ``PCT``, ``GAIN``, ``OFFSET``, ``BLEND`` and ``MIN_COUNT``. A ``COMMIT`` that is set at
-least 40 core cycles before a frame's ``pix_sof``, in a gap whose sweep has finished, applies to
-that frame. Registers written without ``COMMIT`` take no effect.
+least 40 core cycles before a frame's ``pix_sof`` (counted from the ``clk_ctrl`` edge at which the
+``COMMIT`` write's ``s_axi_awready`` and ``s_axi_wready`` are high), in a gap whose sweep has finished,
+applies to that frame. Registers written without ``COMMIT`` take no effect.
 
 While ``COMMIT`` reads 1, the register set is held for the copy. A write to a configuration register
 or to ``COMMIT`` is then answered with SLVERR and changes nothing, so a copy never mixes two sets and
