@@ -84,7 +84,8 @@ same length. The marks are read only on beats:
      - first beat of a frame; it also starts row 0 (a ``pix_sof`` beat counts as ``pix_sol`` too)
    * - ``pix_sol``
      - first beat of a row; the row index y counts from 0 at ``pix_sof`` and increases by one at
-       every later ``pix_sol`` of the frame, stopping at 4,095
+       every later ``pix_sol`` of the frame; rows past 4,095 lie outside every region and are not
+       compared
    * - ``pix_eol``
      - last beat of a row (carried through to ``res_eol`` only)
    * - ``pix_eof``

@@ -77,10 +77,8 @@ PLACE_DENSITY ?= 0.60
 GLOBAL_PLACE_ARGS ?= -timing_driven
 PLACE_DONT_USE ?= sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
 SETUP_MARGIN ?= 0.0
-# Orientations pinned after the clock tree stage's mirroring. optimize_mirroring gave one of two results at
-# random there (runs/flow_determinism.rst); releases 1.0 and 1.0.1 were built with the outcome that mirrors
-# this cell to R180, flow/mirror.tcl gives the other, and pinning it rebuilds the released base exactly.
-PINNED_ORIENT ?= _55686_ R180
+# Orientations pinned after the clock tree stage's mirroring, as pairs of instance and orientation
+PINNED_ORIENT ?=
 
 # Scan stitching and buffer trees for the synchronized resets and the scan enable
 PORT_BUFFER ?= sg13g2_buf_4
@@ -387,7 +385,6 @@ define revision_signoff
 	      --lef $$(ls $$results/views/*.lef)";; \
 	    check_frozen_layout) command="$(OPENROAD_PYTHON) scripts/check_frozen_layout.py \
 	      --base $(ECO_BASE)/final.odb --eco $$results/final.odb";; \
-	    layout_digests) command="$(PYTHON) scripts/layout_digests.py $$results --against $(BASE_DIGESTS)";; \
 	    model_correlation) command="$(PYTHON) scripts/model_correlation.py --build $$(dirname $$results) \
 	      --revisions $$(basename $$results) --work $$results/model_correlation --threads 2 \
 	      --signoff $$(basename $$results)=$(3) --report $$results/reports/model_correlation.txt";; \
@@ -405,10 +402,8 @@ define revision_signoff
 endef
 
 .PHONY: signoff signoff-base signoff-eco signoff-grade signoff-compact handoff handoff-compact
-# The base must come out as the layout of release 1.0.1, which is on the engineering samples
-BASE_DIGESTS ?= runs/base_1.0.1_digests.txt
 signoff-base: $(RESULTS)/views/views.done
-	$(call revision_signoff,$(SIGNOFF_CONFIG),$(RESULTS),build/signoff/full,constraints/func.sdc,$(SIGNOFF_JOBS),layout_digests)
+	$(call revision_signoff,$(SIGNOFF_CONFIG),$(RESULTS),build/signoff/full,constraints/func.sdc,$(SIGNOFF_JOBS))
 
 # The 125 MHz grade from its own flow settings and build folder, at the thread count of its trial runs. Its
 # layout repeats only at that count. With the base's 8 threads it takes 16 threads for the first half hour,

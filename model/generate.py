@@ -764,7 +764,36 @@ def pitch_limits(case):
         case.gap(length=1024, read_at=400)
     case.frame(small_image(case, height=6))
     case.gap()
+    rows_past_last(case)
     case.end()
+
+
+def rows_past_last(case, rows=4120):
+    """One-beat rows that repeat at the y pitch, past row 4,095: no later row is compared or counted."""
+    values = base_config({m.PITCH_X: q16(256), m.PITCH_Y: 0x300, m.REGION_X0: 0, m.REGION_Y0: 0,
+                          m.REGION_X1: 0, m.REGION_Y1: 4095, m.PCT + 4 * 1: 0xFFFF})
+    values.update({m.THR_INIT + 4 * segment: 10 for segment in range(m.SEGMENTS)})
+    case.configure(values)
+    case.sync()
+    case.idle(120)
+    levels = [50, 150, 250]
+    image = [[levels[y % 3]] * 4 for y in range(rows)]
+    words = case.frame_results(image)
+    histogram = case.last_frame()["histogram"]
+    flags = 0
+    for word0, word1 in words:
+        result = ((word0 & 0xFFFFF) << 32) | word1
+        flags += sum(result >> (13 * lane + 12) & 1 for lane in range(m.LANES))
+    counted = sum(sum(bins) for bins in histogram)
+    if flags or counted != 4096 - 3 or any(sum(bins[1:]) for bins in histogram):
+        raise m.ModelError("pitch_limits: rows past 4,095 must give no flag and no count")
+    case.gap()
+
+    # the next frame's thresholds come from that histogram alone
+    case.frame([[levels[y % 3]] * 4 for y in range(6)])
+    if case.last_frame()["thresholds"][1] != m.bin_edge(0):
+        raise m.ModelError("pitch_limits: segment 1 must take the edge of bin 0")
+    case.gap()
 
 
 def commit(case):

@@ -7,6 +7,9 @@ SEGMENTS = 8
 BREAKPOINTS = 7
 BINS = 32
 
+# row index of every row past 4,095 in a frame
+OUTSIDE_ROW = 4096
+
 # post-reset clear: not compared before CLEAR_CYCLES, compared from COMPARE_START on
 CLEAR_CYCLES = 512
 COMPARE_START = 530
@@ -656,13 +659,11 @@ class SatModel:
             return 0, False
         config = self.working
         if marks & (MARK_SOF | MARK_SOL):
-            if self.y < 4095:
-                self.y += 1
-                self.row = []
+            # Rows past 4,095 lie outside every region, so they are neither compared nor kept
+            self.y = min(self.y + 1, OUTSIDE_ROW)
+            self.row = []
+            if self.y < OUTSIDE_ROW:
                 self.rows.append(self.row)
-            else:
-                self.row = self.rows[-1]
-                self.row.clear()
             self.column = 0
             self.accumulator = clamp(config.pitch_x, config.pitch_min, config.pitch_max)
         else:

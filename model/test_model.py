@@ -380,6 +380,19 @@ class Commit(unittest.TestCase):
         self.assertEqual(len(case.model.jobs), jobs)
 
 
+class RowsPastLast(unittest.TestCase):
+    def test_no_compare_past_row_4095(self):
+        # one-beat rows of 50, 150 and 250 at a y pitch of 3.0, column 0 only
+        case = generate.Case("unit", 32)
+        case.start({m.CTRL: 1, m.PITCH_Y: 0x300, m.REGION_X1: 0})
+        levels = [50, 150, 250]
+        words = case.frame_results([[levels[y % 3]] * 4 for y in range(4120)])
+        self.assertEqual(lane(words[4094], 0), (0, 7, 0))
+        for word in words[4096:]:
+            self.assertEqual(lane(word, 0), (0, 0, 0))
+        self.assertEqual(sum(sum(bins) for bins in case.last_frame()["histogram"]), 4096 - 3)
+
+
 class Repeat(unittest.TestCase):
     def row(self, value, marks_first=m.MARK_SOL, marks_last=m.MARK_EOL):
         beats = [[m.BEAT, value * 0x01010101, 0, 0, 0] for _ in range(4)]

@@ -26,7 +26,7 @@ module pitch_interpolator
   input  logic start_of_row,
   input  logic [31:0] data,
   input  logic [8:0] column,
-  input  logic [11:0] row,
+  input  logic [12:0] row,
   input  logic compare_enable,
   input  logic [31:0] row_near,
   input  logic [31:0] row_far,
@@ -156,7 +156,7 @@ module pitch_interpolator
   assign pitch_integer = accumulator[22:16];
   assign fraction_nonzero = accumulator[15:8] != 8'd0;
   assign x_limit = {1'b0, region_x0} + 12'(pitch_integer) + 12'(fraction_nonzero);
-  assign row_in_region = (row >= region_y0) && (row <= region_y1);
+  assign row_in_region = (row >= {1'b0, region_y0}) && (row <= {1'b0, region_y1});
 
   // The y limit depends on the configuration alone, which changes only in a frame gap, so a
   // register keeps the wide fan-out of PITCH_Y off the reference test
@@ -164,7 +164,7 @@ module pitch_interpolator
     y_limit <= {1'b0, region_y0} + 13'(pitch_y[10:8]) + 13'(pitch_y[7:0] != 8'd0);
   end
 
-  assign row_reference_ok = {1'b0, row} >= y_limit;
+  assign row_reference_ok = row >= y_limit;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin

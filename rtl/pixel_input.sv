@@ -26,12 +26,13 @@ module pixel_input (
   output logic [5:0] buffer_write,
   output logic [8:0] buffer_column,
   output logic [8:0] column,
-  output logic [11:0] row,
+  output logic [12:0] row,
   output logic [2:0] row_slot,
   output logic frame_gap
 );
 
-  localparam logic [11:0] LAST_ROW = 12'd4095;
+  // Rows past the 4,096th of a frame all count as row 4,096, which lies outside every region
+  localparam logic [12:0] OUTSIDE_ROW = 13'd4096;
   localparam logic [2:0] LAST_SLOT = 3'd5;
   localparam logic [4:0] DRAIN_CYCLES = 5'd15;
 
@@ -60,22 +61,22 @@ module pixel_input (
 
   // Position of the arriving beat
   logic in_frame;
-  logic [11:0] row_p0;
+  logic [12:0] row_p0;
   logic [2:0] slot_p0;
   logic next_row;
-  logic [11:0] pin_row;
+  logic [12:0] pin_row;
   logic [2:0] pin_slot;
 
-  assign next_row = pix_sol && !pix_sof && in_frame && (row_p0 != LAST_ROW);
+  assign next_row = pix_sol && !pix_sof && in_frame;
 
   always_comb begin
     pin_row = row_p0;
     pin_slot = slot_p0;
     if (pix_sof) begin
-      pin_row = 12'd0;
+      pin_row = 13'd0;
       pin_slot = 3'd0;
     end else if (next_row) begin
-      pin_row = row_p0 + 12'd1;
+      pin_row = (row_p0 == OUTSIDE_ROW) ? row_p0 : row_p0 + 13'd1;
       pin_slot = (slot_p0 == LAST_SLOT) ? 3'd0 : slot_p0 + 3'd1;
     end
   end
@@ -86,7 +87,7 @@ module pixel_input (
       in_frame <= 1'b0;
       frame_beat <= 1'b0;
       buffer_column <= 9'd0;
-      row_p0 <= 12'd0;
+      row_p0 <= 13'd0;
       slot_p0 <= 3'd0;
     end else if (pix_valid) begin
       in_frame <= (pix_sof || in_frame) && !pix_eof;

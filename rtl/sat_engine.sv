@@ -154,7 +154,7 @@ module sat_engine
   logic [5:0] buffer_write;
   logic [8:0] buffer_column;
   logic [8:0] column_p1;
-  logic [11:0] row_p1;
+  logic [12:0] row_p1;
   logic [2:0] row_slot_p1;
   logic frame_gap;
 
