@@ -46,3 +46,36 @@ Earlier faults the check found in the flow itself: buffers that repair added aft
 supply connection (9,408 unconnected supply pins, fixed by ``global_connect`` after each repair), and
 sizing had replaced 34 scan flops by ``sg13g2_sdfrbpq_2``; the check now accepts any flop with scan
 inputs and lists the masters it found.
+
+Signal wires above Metal5
+-------------------------
+
+The signal-layer item walked each net's shapes through ``odb.getWireShapes``, behind a ``hasattr`` test.
+The installed OpenROAD's Python module has no such function, so the loop ran over an empty list and the
+item passed on every database without reading a wire. It now decodes each routed net's wire with
+``odb.dbWireDecoder`` (paths and both layers of each via), prints how many routed nets it read, and a
+missing API stops the script, which fails the check.
+
+A copy of the CI database of this commit (``build/sat_engine/ci_legal.odb``) got one wire on TopMetal1 on
+``pix_data[0]`` in an ``openroad -python`` session:
+
+.. code-block:: python
+
+    design.readDb("build/sat_engine/ci_legal.odb")
+    net = design.getBlock().findNet("pix_data[0]")
+    encoder = odb.dbWireEncoder()
+    encoder.begin(net.getWire() or odb.dbWire.create(net))
+    encoder.newPath(tech.getDB().getTech().findLayer("TopMetal1"), "ROUTED")
+    encoder.addPoint(100000, 100000)
+    encoder.addPoint(150000, 100000)
+    encoder.end()
+    design.writeDb("top_wire.odb")
+
+The check on that copy exited with status 1::
+
+    FAIL signal layers Metal2-Metal5, 1 routed nets read: net pix_data[0] on TopMetal1
+    check_floorplan: 1 failed
+
+On the unchanged CI database the item reads ``pass signal layers Metal2-Metal5, 0 routed nets read``,
+since nothing is routed at placement. In ``make signoff`` the check runs on each design's final database,
+where the item reads every routed net (the count is in each design's ``check_floorplan`` log).

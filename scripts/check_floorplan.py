@@ -1,8 +1,8 @@
 """Placed database against the floorplan, pin, macro, layer, scan and supply targets of the flow settings.
 
 CHECK_FLOORPLAN_ODB names another database than the placed one. The check was seen to fail on a copy of
-placed.odb with pix_valid moved to the north edge and LB3 turned R90; runs/check_floorplan.rst has the
-commands and the output.
+placed.odb with pix_valid moved to the north edge and LB3 turned R90, and on a copy with a signal wire on
+TopMetal1; runs/check_floorplan.rst has the commands and the output.
 """
 import os
 import sys
@@ -37,6 +37,26 @@ def pin_side(inst):
     y = sum(ys) / len(ys)
     distances = {"W": x - box.xMin(), "E": box.xMax() - x, "S": y - box.yMin(), "N": box.yMax() - y}
     return min(distances, key=distances.get)
+
+
+def wire_layers(wire):
+    """Routing layers of a net's wire, vias by their top and bottom layers."""
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layers = set()
+    operation = decoder.next()
+    while operation != odb.dbWireDecoder.END_DECODE:
+        if operation in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                         odb.dbWireDecoder.VWIRE):
+            layers.add(decoder.getLayer())
+        elif operation == odb.dbWireDecoder.TECH_VIA:
+            via = decoder.getTechVia()
+            layers.update((via.getTopLayer(), via.getBottomLayer()))
+        elif operation == odb.dbWireDecoder.VIA:
+            via = decoder.getVia()
+            layers.update((via.getTopLayer(), via.getBottomLayer()))
+        operation = decoder.next()
+    return {layer.getName(): layer for layer in layers if layer is not None}.values()
 
 
 def inside(box, outer):
@@ -186,13 +206,16 @@ def main():
                 level = box.getTechLayer().getRoutingLevel()
                 if not bottom <= level <= top:
                     problems.append(f"pin {bterm.getName()} on {box.getTechLayer().getName()}")
+    routed = 0
     for net in block.getNets():
         if net.isSpecial() or net.getWire() is None:
             continue
-        for shape in odb.getWireShapes(net.getWire()) if hasattr(odb, "getWireShapes") else []:
-            if shape.getTechLayer() and shape.getTechLayer().getRoutingLevel() > top:
-                problems.append(f"net {net.getName()} on {shape.getTechLayer().getName()}")
-    message = f"signal layers {layers[0]}-{layers[1]}"
+        routed += 1
+        for layer in wire_layers(net.getWire()):
+            if layer.getRoutingLevel() > top:
+                problems.append(f"net {net.getName()} on {layer.getName()}")
+                break
+    message = f"signal layers {layers[0]}-{layers[1]}, {routed} routed nets read"
     (fail(f"{message}: {', '.join(problems[:5])}") if problems else passed(message))
 
     # Scan: every flop has scan inputs; sizing may pick a stronger twin of the planned scan flop
