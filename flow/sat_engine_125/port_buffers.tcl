@@ -75,11 +75,12 @@ proc hold_port_nets {} {
       $net setDoNotTouch 1
       incr held
     }
-    # With PORT_BUFFERS_FIRM at 1 the legalizer leaves the port buffers where placement put them, and
+    # With PORT_BUFFERS_FIRM at 1 the legalizer leaves the input port buffers where placement put them, and
     # repair leaves their size, since a resized fixed buffer overlapped its neighbour. In the compact
     # derivative's south pin stretch, the hold cells of the global-route stage pushed the buffer of
-    # s_axi_wstrb[1] from 12.9 to 64.0 um from its pin.
-    if {[info exists ::env(PORT_BUFFERS_FIRM)] && $::env(PORT_BUFFERS_FIRM)} {
+    # s_axi_wstrb[1] from 12.9 to 64.0 um from its pin. Output buffers stay free: repair_design stops
+    # (RSZ-3006) on a net with a dont_touch load, such as the last flop of a scan chain.
+    if {[info exists ::env(PORT_BUFFERS_FIRM)] && $::env(PORT_BUFFERS_FIRM) && [$bterm getIoType] eq "INPUT"} {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[is_buffer_cell $inst] && [$inst getPlacementStatus] eq "PLACED"} {
