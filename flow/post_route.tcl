@@ -100,6 +100,41 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 foreach net $held {
   $net setDoNotTouch 0
 }
+
+# Design repair left long nets over the limit on the extracted wires: in the line buffer's read select, the
+# falling edge of a sg13g2_nand3_1 driving 300 um to row_far[5]_reg was 1.85 ns before and after it. Each
+# driver still over the limit less the margin gets a buffer beside it for all its loads.
+set slew_limit [expr {$::env(SLEW_LIMIT) * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
+set slew_buffers 0
+foreach driver [get_pins -hierarchical * -filter "direction == output"] {
+  set cell [get_cells -of_objects $driver]
+  if {[get_property $cell is_memory] || [string match clk* [get_name $cell]]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq "" || [[sta::sta_to_db_net $net] isDoNotTouch]} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set worst 0.0
+  set clocked 0
+  foreach pin [concat [list $driver] $loads] {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {[get_property $pin is_register_clock] || [get_property $pin is_clock]} {
+      set clocked 1
+    }
+  }
+  if {$clocked || $worst <= $slew_limit || ![llength $loads]} {
+    continue
+  }
+  incr slew_buffers
+  set box [[sta::sta_to_db_pin $driver] getBBox]
+  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -load_pins $loads -location $location \
+    -buffer_name post_route_slew_$slew_buffers -net_name post_route_slew_${slew_buffers}_net
+  puts [format "post_route: %s at %.3f ns takes post_route_slew_%d" [get_full_name $driver] $worst $slew_buffers]
+}
+puts "post_route: $slew_buffers drivers over [format %.2f $slew_limit] ns after design repair took a buffer"
 repair_timing -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) -skip_pin_swap
 set before_hold [dict create]
 foreach inst [$block getInsts] {
