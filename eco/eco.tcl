@@ -20,6 +20,21 @@ set_dont_use $::env(PLACE_DONT_USE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Cells that the flow held are freed, since design repair stops on a net whose driver is held (RSZ-3003). The
+# derivative's flow holds its input port buffers in place and at their size; the base's final database holds
+# no cell. Port nets stay held.
+set freed 0
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+    $inst setDoNotTouch 0
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
+    incr freed
+  }
+}
+puts "eco: round $round, $freed held cells freed"
+
 proc cell_key {inst} {
   list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
 }
