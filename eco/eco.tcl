@@ -998,30 +998,61 @@ for {set mend 1} {1} {incr mend} {
 }
 
 # The layout as written is checked once more, since the router's own count left out shorts with FIXED clock
-# wires in one run. A violation on a clock net stops the ECO; the others are counted here and judged at sign-off.
-drt::check_drc -output_file $reports/${stage}_drc.rpt
-set handle [open $reports/${stage}_drc.rpt]
-set violations 0
-set on_clock {}
-foreach line [split [read $handle] "\n"] {
-  if {[string match "violation type:*" $line]} {
-    incr violations
-  }
-  if {[regexp {^\s*srcs:(.*)$} $line match sources]} {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ ""} $name]]
+# wires in one run. In the derivative's second round it found a Metal2 short between a clock net and the net of
+# a first-round hold cell. The signal nets of a violation on a clock net are routed afresh around the held
+# clock wires, up to three times; a violation that stays, or one between clock nets alone, stops the ECO. The
+# other violations are counted here and judged at sign-off.
+for {set mend 1} {1} {incr mend} {
+  drt::check_drc -output_file $reports/${stage}_drc.rpt
+  set handle [open $reports/${stage}_drc.rpt]
+  set violations 0
+  set on_clock {}
+  set partners [dict create]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+    if {[regexp {^\s*srcs:(.*)$} $line match sources]} {
+      set clocks {}
+      set signals {}
+      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ ""} $name]]
+        }
+        if {$net eq "NULL"} {
+          continue
+        }
+        if {[is_clock_net $net]} {
+          lappend clocks [$net getName]
+        } else {
+          lappend signals $net
+        }
       }
-      if {$net ne "NULL" && [is_clock_net $net]} {
-        lappend on_clock [$net getName]
+      if {[llength $clocks]} {
+        lappend on_clock {*}$clocks
+        foreach net $signals {
+          dict set partners [$net getName] $net
+        }
       }
     }
   }
-}
-close $handle
-if {[llength $on_clock]} {
-  error "eco: violations in the written layout on clock nets [join [lsort -unique $on_clock] {, }]"
+  close $handle
+  if {![llength $on_clock]} {
+    break
+  }
+  if {$mend > 3 || ![dict size $partners]} {
+    error "eco: violations in the written layout on clock nets [join [lsort -unique $on_clock] {, }]"
+  }
+  dict for {name net} $partners {
+    puts "eco: round $round, $name in a violation with a clock net, routed afresh"
+    odb::dbWire_destroy [$net getWire]
+  }
+  mark_clock_wires FIXED
+  route_details ${stage}_clock_mend_$mend
+  mark_clock_wires ROUTED
+  puts "eco: round $round, [check_antennas -report_file $reports/${stage}_clock_mend_antennas.txt] nets over the antenna ratio"
+  write_layout
 }
 puts "eco: round $round, $violations violations in the written layout, none on a clock net"
 
