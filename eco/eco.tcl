@@ -997,13 +997,23 @@ for {set mend 1} {1} {incr mend} {
   write_layout
 }
 
-# The layout as written is checked once more, since the router's own count left out shorts with FIXED clock
-# wires in one run. In the derivative's second round it found a Metal2 short between a clock net and the net of
-# a first-round hold cell. The signal nets of a violation on a clock net are routed afresh around the held
-# clock wires, up to three times; a violation that stays, or one between clock nets alone, stops the ECO. The
-# other violations are counted here and judged at sign-off.
+# The layout as written is checked once more, in a session of its own: in the ECO's session the router's
+# checker left out shorts with clock wires that sign-off then found (two on Metal2 in the ECO revision of
+# eeb8b6e), and a fresh read of the written database shows them. The signal nets of a violation on a clock net
+# are routed afresh around the held clock wires, up to three times; a violation that stays, or one between
+# clock nets alone, stops the ECO. The other violations are counted here and judged at sign-off.
+proc check_written_layout {report} {
+  set script $::results/${::stage}_check_drc.tcl
+  set handle [open $script w]
+  puts $handle "read_db $::results/$::output.odb"
+  puts $handle "drt::check_drc -output_file $report"
+  close $handle
+  exec [info nameofexecutable] -no_init -no_splash -threads $::env(THREADS) -exit $script \
+    > $::reports/${::stage}_check_drc.log 2>@1
+  file delete $script
+}
 for {set mend 1} {1} {incr mend} {
-  drt::check_drc -output_file $reports/${stage}_drc.rpt
+  check_written_layout $reports/${stage}_drc.rpt
   set handle [open $reports/${stage}_drc.rpt]
   set violations 0
   set on_clock {}
