@@ -1002,6 +1002,23 @@ for {set mend 1} {1} {incr mend} {
 # eeb8b6e), and a fresh read of the written database shows them. The signal nets of a violation on a clock net
 # are routed afresh around the held clock wires, up to three times; a violation that stays, or one between
 # clock nets alone, stops the ECO. The other violations are counted here and judged at sign-off.
+# A pin of a cell within a micron of a marker box (dbu), with the cell moved by offset along its row
+proc pin_at_box {inst offset box} {
+  set margin $::dbu
+  lassign $box x0 y0 x1 y1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin xMin] + $offset - $margin < $x1 && $x0 < [$pin xMax] + $offset + $margin &&
+        [$pin yMin] - $margin < $y1 && $y0 < [$pin yMax] + $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc check_written_layout {report} {
   set script $::results/${::stage}_check_drc.tcl
   set handle [open $script w]
@@ -1018,9 +1035,19 @@ for {set mend 1} {1} {incr mend} {
   set violations 0
   set on_clock {}
   set partners [dict create]
+  set marks {}
+  set clocks {}
+  set signals {}
   foreach line [split [read $handle] "\n"] {
     if {[string match "violation type:*" $line]} {
       incr violations
+    }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line match x0 y0 x1 y1] &&
+        [llength $clocks]} {
+      set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+      foreach net $signals {
+        lappend marks $net $box
+      }
     }
     if {[regexp {^\s*srcs:(.*)$} $line match sources]} {
       set clocks {}
@@ -1054,9 +1081,46 @@ for {set mend 1} {1} {incr mend} {
   if {$mend > 3 || ![dict size $partners]} {
     error "eco: violations in the written layout on clock nets [join [lsort -unique $on_clock] {, }]"
   }
+  # A cell that the ECO added with a pin at the marker goes along its row to a free spot clear of it and of
+  # the clock wires, as clear_clock_wires does. In the ECO revision of 05645b3 the pin A of a new hold cell
+  # and of a new slew buffer lay under a clock leaf's Metal2, and routing their nets again gave the same
+  # short each time.
+  remove_fillers
+  set rows [row_bins]
+  set bins [clock_wire_bins]
+  set step [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach {net box} $marks {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $base_cells [$inst getName]] || ![pin_at_box $inst 0 $box]} {
+        continue
+      }
+      for {set sites 1} {$sites <= 40} {incr sites} {
+        set offset [expr {($sites % 2 ? 1 : -1) * (($sites + 1) / 2) * $step}]
+        if {[spot_is_free $inst $offset $rows] && ![pin_at_box $inst $offset $box] &&
+            ![pins_near_clock_wires $inst $offset $bins]} {
+          lassign [$inst getLocation] x y
+          $inst setLocation [expr {$x + $offset}] $y
+          set rows [row_bins]
+          puts "eco: round $round, [$inst getName] moved [expr {$offset / double($dbu)}] um off a clock short"
+          foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {$other_net ne "NULL" && [$other getSigType] ni {POWER GROUND} && ![is_clock_net $other_net]} {
+              dict set partners [$other_net getName] $other_net
+            }
+          }
+          break
+        }
+      }
+    }
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
   dict for {name net} $partners {
     puts "eco: round $round, $name in a violation with a clock net, routed afresh"
-    odb::dbWire_destroy [$net getWire]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
   mark_clock_wires FIXED
   route_details ${stage}_clock_mend_$mend
