@@ -1095,21 +1095,32 @@ for {set mend 1} {1} {incr mend} {
       if {[dict exists $base_cells [$inst getName]] || ![pin_at_box $inst 0 $box]} {
         continue
       }
-      for {set sites 1} {$sites <= 40} {incr sites} {
-        set offset [expr {($sites % 2 ? 1 : -1) * (($sites + 1) / 2) * $step}]
-        if {[spot_is_free $inst $offset $rows] && ![pin_at_box $inst $offset $box] &&
-            ![pins_near_clock_wires $inst $offset $bins]} {
-          lassign [$inst getLocation] x y
-          $inst setLocation [expr {$x + $offset}] $y
-          set rows [row_bins]
-          puts "eco: round $round, [$inst getName] moved [expr {$offset / double($dbu)}] um off a clock short"
-          foreach other [$inst getITerms] {
-            set other_net [$other getNet]
-            if {$other_net ne "NULL" && [$other getSigType] ni {POWER GROUND} && ![is_clock_net $other_net]} {
-              dict set partners [$other_net getName] $other_net
-            }
+      # A spot clear of every clock wire first, else one clear of the marker; clear_clock_wires found
+      # none within 40 sites for these cells
+      set target ""
+      foreach clear {1 0} {
+        for {set sites 1} {$sites <= 200 && $target eq ""} {incr sites} {
+          set offset [expr {($sites % 2 ? 1 : -1) * (($sites + 1) / 2) * $step}]
+          if {[spot_is_free $inst $offset $rows] && ![pin_at_box $inst $offset $box] &&
+              !($clear && [pins_near_clock_wires $inst $offset $bins])} {
+            set target $offset
           }
+        }
+        if {$target ne ""} {
           break
+        }
+      }
+      if {$target eq ""} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $target}] $y
+      set rows [row_bins]
+      puts "eco: round $round, [$inst getName] moved [expr {$target / double($dbu)}] um off a clock short"
+      foreach other [$inst getITerms] {
+        set other_net [$other getNet]
+        if {$other_net ne "NULL" && [$other getSigType] ni {POWER GROUND} && ![is_clock_net $other_net]} {
+          dict set partners [$other_net getName] $other_net
         }
       }
     }
