@@ -248,7 +248,9 @@ below. The base's layout and scripts stay frozen for all of them but the first, 
      - The clock tree stage pins that cell to its released orientation, which rebuilds release 1.0.1's
        base exactly. The ECO runs on that base.
      - Own check ``layout_digests`` in the base's sign-off, against digests of 1.0.1's run of record;
-       it fails on 1.1's base
+       it fails on 1.1's base. It ran in every base sign-off up to commit b6d65a8 (release 1.1.1). The
+       base of release 1.1.2 is a new layout, so the check and the pinned orientation are out of the
+       build
    * - S2
      - The layout sessions read the SDC before the parasitics, so the port budgets counted from a
        reference register picked on estimated wires, and post-route hold repair kept its margin on
@@ -414,10 +416,10 @@ C9 to C11 are risks that the layout runs found, not the review.
        the base's unchanged results.
      - minor
      - The specification names them: own checks ``scan_shift_sim``, ``four_state_sim``,
-       ``reset_clear_timing``, ``clock_report`` and ``hold_share`` in the derivative's sign-off, and
-       ``layout_digests`` against release 1.0.1's digests in the base's.
-     - Those own checks in the derivative's sign-off, and the base's sign-off with ``layout_digests``.
-       Not run yet
+       ``reset_clear_timing``, ``clock_report`` and ``hold_share`` in the derivative's sign-off. The
+       base's own check ``layout_digests`` against release 1.0.1's digests served until release 1.1.2,
+       whose base is a new layout.
+     - Those own checks in the derivative's sign-off. Not run yet
    * - C9
      - The layout runs found that the placer spreads most units over several of the regions that the
        line-buffer rows separate, and that the tree builder then put branch points on those rows and

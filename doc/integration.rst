@@ -27,22 +27,19 @@ the block and the chip's clock tree should deliver ``clk_core`` and ``clk_ctrl``
 pins at the same time as to the neighbours' registers.
 
 The mean clock latency from the clock pin to the register clock pins (SRAM macros and clock gates
-aside) is, in ns, as sign-off measured it in the run of record of release 1.1.1 (commit b6d65a8):
+aside) is, in ns, as sign-off measured it in the clean-checkout runs of release 1.1.2 (the base at
+commit 2b8254f, the grade at eeb8b6e):
 
 ==============  ======  ========  ========
 revision        corner  clk_core  clk_ctrl
 ==============  ======  ========  ========
-base            slow    2.250     2.225
-base            fast    0.990     0.951
-ECO             slow    2.252     2.201
-ECO             fast    0.991     0.942
-sat_engine_125  slow    2.237     2.230
-sat_engine_125  fast    0.981     0.950
+base            slow    2.211     2.180
+base            fast    0.972     0.929
+sat_engine_125  slow    2.212     2.239
+sat_engine_125  fast    0.962     0.953
 ==============  ======  ========  ========
 
-The base's figures are release 1.0.1's. The ECO's ``clk_ctrl`` arrives 24 ps earlier than the base's at
-the slow corner with the same clock wires, because the ECO rerouted a signal net beside that clock's
-trunk and took its coupling away.
+The ECO revision of release 1.1.2 has no sign-off yet, so its figures are not given here.
 
 These include the delay of the ``sg13g2_buf_4`` that the constraints assume as the clock pins' driver,
 9 to 55 ps of each figure. The sign-off timer counts a budget from one register near that mean, at its
@@ -51,7 +48,7 @@ at the slow corner with the 5% derates. The delivered SDC files therefore give e
 plain number against the clock port, the budget plus the reference register's arrival for an input and
 minus it for an output, and each file's header states the mean, the early and late arrival and the
 register. For example, the base's functional SDC at the slow corner has ``pix_sof`` at
-``-max 5.863`` (3.5 + 2.363) and ``-min 2.138``.
+``-max 5.821`` (3.5 + 2.321) and ``-min 2.100``.
 
 Pins
 ----
@@ -104,8 +101,8 @@ tightest hold endpoints of the ECO revision.
 Revisions
 ---------
 
-Two revisions are delivered from one frozen design. ``sat_engine`` is the base revision, which ships on
-the engineering samples. ``sat_engine_eco`` is the qualification stepping, built from the base's routed
+Two revisions are delivered from one frozen design. ``sat_engine`` is the base revision.
+``sat_engine_eco`` is the qualification stepping, built from the base's routed
 database by the ECO script in ``eco/``. The stepping raises the hold uncertainty from 40 to 60 ps on
 every clock (210 ps on paths between ``clk_core`` and ``clk_ctrl``, which also carry the 150 ps port
 skew) and tightens the maximum transition on the block's nets from 1.5 to 1.0 ns. Setup stays at
@@ -120,19 +117,19 @@ on TopMetal1 and TopVia1, which only the supply grid uses. The project's own
 status) and every supply wire and via on all layers, the Metal5 straps included, with the base's.
 Neither check compares the clock nets' wires. They are kept because the ECO script never routes a
 clock net again: a router stop on a clock net, or a clock net written with a broken wire, ends the ECO
-with an error that names the net.
+with an error that names the net. A short between a held clock wire and a signal net, found by a check
+of the written layout in a session of its own, has the cell that the ECO added there moved along its row
+and the signal net routed again; a short that stays ends the ECO.
 
 The chip must re-read the ECO revision's GDS, netlist, Liberty models, SDC and SPEF. Its abstract LEF
-is unchanged in pins, outline and blockages, and its antenna data equals the base's, since the ECO
-touched no port net.
+is unchanged in pins, outline and blockages. In release 1.1.1 its antenna data equalled the base's,
+since the ECO touched no port net.
 
-The base revision's layout is release 1.0.1's, which is on the engineering samples. From the committed
-files, make rebuilds its final DEF, netlist, SPEF of both corners and GDS exactly, and the base's sign-off
-compares their digests with those of 1.0.1's run of record (``runs/base_1.0.1_digests.txt``). The flow's
-cell mirroring once chose between two results at random (``runs/flow_determinism.rst``), and the one cell
-in which they differ is pinned to its released orientation after the clock tree. A chip that holds
-1.0.1's GDS, netlist, LEF and SPEF of the base keeps them. The base's Liberty models were rewritten in
-release 1.1 (input checks for the driving cell) and should be read again.
+The base revision's layout is new in release 1.1.2. Rows past the 4,096th of a frame are no longer
+compared, which changed the netlist, so the base is no longer the layout of release 1.0.1 on the
+engineering samples. The chip must read every view of the base again: GDS, netlist, abstract LEF,
+Liberty models, SDC and SPEF. Release 1.0.1's base is rebuilt by make at commit b6d65a8, whose sign-off
+compares its digests with those of 1.0.1's run of record.
 
 Hand-off views
 --------------
@@ -185,14 +182,14 @@ bench's name ``sat_engine``; the views are renamed as they are written, and a ch
 a renamed file differs from its original in anything but that name (``reports/view_names.txt``). The
 ECO revision keeps the cell name ``sat_engine``, because it replaces the base in place.
 
-Its mean clock latency is in the table above, and the workload draws 98.9 mW against the base's
-91.3 mW in the run of record of release 1.1.1.
+Its mean clock latency is in the table above, and the workload draws 99.3 mW against the base's
+91.2 mW in the runs of release 1.1.2.
 
 Every input port of the grade has its own buffer beside its pin (at most 50 um of port net), so a
 chip's driver sees one gate and a short wire. The grade's models therefore carry no fit to a driving
 cell. Each input check is a table over the transition at the pin, from 0.01 to 0.6 ns, and the grade's
 sign-off correlates the models with flat timing for ``sg13g2_buf_1``, ``sg13g2_buf_4`` and
-``sg13g2_buf_16`` on every data input, within 5 ps (2.9 ps at most in release 1.1.1). The base's rule
+``sg13g2_buf_16`` on every data input, within 5 ps (3.3 ps at most in release 1.1.2). The base's rule
 on the driver does not apply to the grade.
 
 Derivative sat_engine_compact

@@ -637,9 +637,7 @@ The runs so far are in ``runs/compact_floorplan.rst`` and ``runs/compact_route.r
 its CI flow through global placement and in its sign-off. Its early sign-off gives ``die_area_um2``, and
 the congestion report of its global route the load of the corridors and the mouth. The own checks of its sign-off cover the rest:
 ``clock_report``, ``hold_share``, ``scan_shift_sim`` through every chain, ``four_state_sim`` and
-``reset_clear_timing``, with sign-off's slew check at the SRAM pins. The base's sign-off keeps its own
-check ``layout_digests`` against release 1.0.1's digests, which shows that the base is unchanged. The
-risks we see are these:
+``reset_clear_timing``, with sign-off's slew check at the SRAM pins. The risks we see are these:
 
 - Rows 55% full placed and 61.5% routed (base 34% and 37%), so the base's placement density of 0.60
   leaves little room, and Metal2 and Metal3 will be busier than the base's 49.6% and 38.4%. In the runs

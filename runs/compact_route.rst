@@ -156,28 +156,55 @@ a fixed cell, stopped the stage::
 
 So the fixed port buffers keep their size as well (7b7b265).
 
+With the mended row index
+-------------------------
+
+The RTL change that stops the row index at 4,096 (commit db9edc4) gave a new synthesis, so the derivative
+was built again from its netlist in the clean-checkout run of eeb8b6e, beside the released designs. Its
+global-route stage stopped in design repair::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin '_55665_/A' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net register_config\[164\]
+
+``_55665_`` is the buffer of ``scan_out[11]``, and ``register_config[164]`` is the last flop of that chain,
+which drives five other loads. A held load takes no buffer in front of it, so only the input port buffers
+are fixed and held now (7bd121a); output buffers move and resize as in the grade. From the same placement
+(the run's databases, copied to a build folder of their own) the stage passed with no overflow, 96 SRAM
+delay cells and 247 hold cells, setup +0.102 ns and hold -0.201 ns. The worst setup path is now
+``pix_valid`` into ``u_pixel_input/row_p0[12]``, the carry of the wider row counter.
+
+Detailed routing left no violation. On the extracted wires setup was -0.081 ns on the same path and hold
+-0.297 ns. The post-route stage gave 28 SRAM inputs and 3 registers behind input ports a delay cell, added
+342 hold cells and routed 824 nets again, and its antenna rounds went 26, 1 and 0, so the net that three
+rounds had not mended before is gone with the new placement. Its port-net check passed (farthest cell
+44.2 um from its pin, reach 50 um). The final database read +0.051 ns of setup and +0.005 ns of hold.
+
+The ECO stage then stopped twice:
+
+- In round 1, ``repair_design`` could not buffer after the driver of ``net17385`` (RSZ-3003), one of
+  the held input port buffers. The ECO script now frees every cell that the flow held before it starts
+  (70678c4); round 1 then freed 129 cells and ended at setup +0.064 ns and hold +0.050 ns (qualification
+  constraints), with no slew or capacitance pin over, 95 changed instances of 46,912 (0.20%) and no
+  violation in its written layout.
+- Round 2 reads round 1's database, and its check of the written layout found two Metal2 shorts between
+  ``clknet_4_8_0_clock_region_3_net`` and ``hold_eco1_33_net19770``, a first-round hold cell's net.
+  A clock net in a violation stops the ECO. The check now routes the signal nets of such a violation
+  afresh around the held clock wires, up to three times (c03b624).
+
 Not run or still open
 ---------------------
 
-- Floorplan 3 with port buffers fixed and kept at their size (7b7b265) was started from placement at the
-  end of the work that this record describes. Its global-route stage finished in 13 minutes with no
-  overflow, 49 SRAM delay cells and 255 hold cells (178 before), and setup -0.170 ns and hold -0.030 ns
-  at its end, against +0.133 and +0.040 ns without fixed port buffers; its worst setup path is still the
-  sweep's segment select into ``operand_a[21]``. Why the hold cells grew by 77 was not looked into.
-  Detailed routing had started when the record was written. There is no post-route database yet, so no
-  final database, ECO stage, views or sign-off of the derivative, no layout picture and no figure for its
-  targets column.
-- The antenna net ``u_pitch_interpolator/group_near[4]`` (Metal2 ratio 220.12 at ``_51230_/A0``)
-  survived three rounds of diodes. Why the diodes did not change its ratio was not looked into.
-- Setup on the extracted wires before post-route repair was +0.006 ns, on the threshold sweep's
-  segment select into the multiplier operands, which cross the east region.
-- The SPEF-based hold repair leaves short endpoints once the new cells are routed (-0.093 ns on
-  floorplan 2's stage); the post-route stage repairs them on extracted wires.
-- The grade was rebuilt byte for byte through global routing with ``HOLD_REPAIR_PARASITICS``,
-  ``CLOCK_REGIONS`` and ``PORT_BUFFERS_FIRM`` as of c91a32a, and through post-route repair with
-  ``SRAM_HOLD_REACH``; the base through the clock tree with ``CLOCK_REGIONS``. 7b7b265 changes only the
-  branch that the grade's default skips. Later stages were not rebuilt; their scripts did not change for
-  either.
-- Early sign-off of the derivative passed lock, constrained, exceptions and sdc on floorplan 2's placed
-  database, with placement not applicable (``make early-compact``, also part of ``make test``). An early
-  run does not judge the goals, so ``die_area_um2`` has no sign-off figure yet.
+- The ECO stage with the mend of baa9754 was running when this record was written, so the derivative has
+  no ECO result, views, sign-off, layout picture or figure for its targets column yet.
+- The runs of this section's first paragraphs went on from the eeb8b6e run's databases in a build folder
+  of their own, at 6 threads; the ECO stage reran from the flow's final database after each script
+  change.
+- Setup on the extracted wires before post-route repair was -0.081 ns, on ``pix_valid`` into the row
+  counter's carry; the final database read +0.051 ns and the ECO's first round +0.064 ns.
+- The fixed port buffers of 7b7b265 gave -0.170 ns of setup at the global-route stage in the earlier
+  run; why was not looked into before the RTL changed.
+- The SPEF-based hold repair leaves short endpoints once the new cells are routed (-0.201 ns with the
+  mended RTL); the post-route stage repairs them on extracted wires.
+- Early sign-off of the derivative passed lock, constrained, exceptions and sdc on its placed database,
+  with placement not applicable (``make early-compact``, also part of ``make test``). An early run does
+  not judge the goals, so ``die_area_um2`` has no sign-off figure yet.

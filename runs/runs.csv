@@ -71,3 +71,10 @@ compact_fp2,2026-12-21,f863669,global_route,0.069,0.000,-0.093,0,-,735062
 compact_fp3,2026-12-21,a1cda32,global_route,0.133,0.000,0.040,0,-,725297
 compact_fp3,2026-12-21,a1cda32,routed,0.006,0.000,-0.053,0,0,725297
 compact_fp3_firm,2026-12-21,7b7b265,global_route,-0.170,-1.451,-0.030,0,-,727368
+release_eeb8b6e,2026-12-22,eeb8b6e,signoff,0.356,0.000,0.016,0,0,712471
+release_eco_eeb8b6e,2026-12-22,eeb8b6e,signoff,0.381,0.000,0.050,0,2,715209
+grade125_eeb8b6e,2026-12-22,eeb8b6e,signoff,0.168,0.000,0.012,0,0,715314
+compact_eeb8b6e,2026-12-22,eeb8b6e,global_route,-,-,-,-,-,-
+compact_7bd121a,2026-12-22,7bd121a,global_route,0.102,0.000,-0.201,0,-,742614
+compact_7bd121a,2026-12-22,7bd121a,routed,-0.081,-0.081,-0.297,0,0,-
+compact_7bd121a,2026-12-22,7bd121a,final,0.051,0.000,0.005,0,0,-

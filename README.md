@@ -8,12 +8,51 @@ difference feed a threshold unit that sets the next frame's eight segment thresh
 the die-to-die thresholds of a neighbouring engine. It is built flat in IHP SG13G2 at 115 MHz, with
 six single-port and four two-port SRAM macros and an AXI4-Lite control port.
 
-![final GDS of the base revision, release 1.0.1's layout (run of record of commit b6d65a8): SRAM macros grey, Metal5 and TopMetal1 straps, signal routing on Metal2 to Metal5](runs/layout.png)
+![final GDS of the base revision, release 1.1.2 (clean-checkout run of commit 2b8254f): SRAM macros grey, Metal5 and TopMetal1 straps, signal routing on Metal2 to Metal5](runs/layout.png)
 
 The specification, with floorplan and clocking, is [doc/specification.rst](doc/specification.rst);
 ports and registers are in [doc/interface.rst](doc/interface.rst), integration notes for both
 revisions, the grade and the derivative's outline and pins in [doc/integration.rst](doc/integration.rst), and the design review's findings and their
 tests in [doc/design_review.rst](doc/design_review.rst).
+
+## Release 1.1.2
+
+Release 1.1.2 mends the row index, which changes the netlist, so the base, the ECO revision and the
+125 MHz grade are laid out anew. It is not signed off as a whole yet: the base and the grade are, and
+the ECO revision is not. The runs were made in clean clones beside the locked limits, with
+`make signoff` or its per-design targets at 8 threads and `SIGNOFF_ARGS=--record`
+([runs/signoff_clean_2b8254f.rst](runs/signoff_clean_2b8254f.rst)):
+
+- In the clone of eeb8b6e, `make signoff` built all four designs from an empty build folder in 2 hours
+  and 51 minutes. The grade printed SIGNOFF PASS (29 checks) with every own check passing. The base
+  failed sign-off's slew check on four pins. The ECO revision built on that base failed its routing and
+  LVS checks on two shorts with clock wires, and the derivative stopped at global routing.
+- In the clone of 2b8254f, whose post-route script buffers those nets, the base was rebuilt from its
+  post-route stage with the earlier databases taken from the first clone (their inputs are unchanged).
+  It printed SIGNOFF PASS (29 checks), with every own check passing.
+- The ECO revision's shorts came back on the new base. Its script now checks the written layout in a
+  session of its own and moves the cells it added off a clock wire (commits 05645b3, 4522114 and
+  baa9754). The run of baa9754 was still going when this was written, so the ECO revision stands in
+  [signoff/pending](signoff/pending) with the eeb8b6e figures, and `make handoff` has not run.
+
+What changed since release 1.1.1:
+
+- **Rows past the 4,096th of a frame are not compared.** The row index stopped at 4,095, so every later
+  row was compared with stale rows and counted into the histogram. It now stops at 4,096, which lies
+  outside every region. The bench's `pitch_limits` run gains a frame of 4,120 one-beat rows and fails
+  on the old RTL (24 result mismatches and a wrong `THR_CURRENT[1]`). The model changed the same way.
+- **New layouts.** The base is no longer release 1.0.1's layout on the engineering samples, and a chip
+  must read all of its views again. Its sign-off no longer compares digests with 1.0.1's, and the pinned
+  cell orientation is out of the build. `scripts/layout_digests.py` and `runs/base_1.0.1_digests.txt`
+  stay in the tree. They run at commit b6d65a8, which rebuilds release 1.0.1's base.
+- **Slew after design repair.** The base's post-route stage buffers every driver that design repair
+  leaves over the slew limit on the extracted wires (the line buffer's read select, up to 1.89 ns).
+- **The floorplan check reads every routed wire.** Its signal-layer item had read none, since the
+  function that it called does not exist in the installed OpenROAD
+  ([runs/check_floorplan.rst](runs/check_floorplan.rst)).
+- **Documents.** The interface, the specification and the integration notes now state the register
+  defaults after each reset, the busy bits, when an AXI write waits, the order of background jobs, the
+  edge from which the COMMIT margin counts, the minimum reset pulse and when core registers change.
 
 ## Release 1.1.1
 
@@ -30,7 +69,7 @@ What changed since release 1.1:
   corners and GDS exactly, and the base's sign-off compares their digests with those of 1.0.1's run of
   record ([runs/flow_determinism.rst](runs/flow_determinism.rst)). The one cell whose mirroring came
   out at random is pinned to its released orientation. The ECO revision is built on that base again.
-  The base's figures below are those of 1.0.1's layout.
+  The base's figures of that release were those of 1.0.1's layout.
 - **Port budgets after the parasitics.** The grade's layout sessions and the ECO's read the SDC once
   the parasitics are in and count each port budget from the register that sign-off picks at that
   corner, so post-route hold repair sees the port hold that sign-off sees
@@ -123,7 +162,7 @@ in [runs/eco.rst](runs/eco.rst), and the RTL freeze in [runs/rtl_freeze.rst](run
 sat_engine_125 is the 125 MHz grade of the same design: the same function, ports, pins, macros,
 outline and 10-cycle latency, closed with `clk_core` at 8.0 ns under the qualification stepping's
 rules, with the locked limits in `signoff/sat_engine_125.limits.toml`. It was first signed off in
-release 1.1, with a new layout in 1.1.1, and its figures are in the last column of the targets below.
+release 1.1, with new layouts in 1.1.1 and 1.1.2, and its figures are in the last column of the targets below.
 
 Release 1.0's routed base misses 8.0 ns by 0.595 ns, nearly all of it in the histogram's count
 increment ([runs/grade_125_paths.rst](runs/grade_125_paths.rst)). The grade maps its logic against
@@ -135,90 +174,85 @@ and the port buffers at their pins, takes `d2d_ready` off the reset's buffer tre
 CI checks with coverage and mutants. It builds into `build/sat_engine_125/` through
 `flow/sat_engine_125.mk` at 8 threads, and its views name its cell `sat_engine_125`.
 
-![final GDS of sat_engine_125, release 1.1.1 (run of record of commit b6d65a8): the same macros, pins and grid as the base](runs/sat_engine_125_layout.png)
+![final GDS of sat_engine_125, release 1.1.2 (clean-checkout run of commit eeb8b6e): the same macros, pins and grid as the base](runs/sat_engine_125_layout.png)
 
 ## Derivative sat_engine_compact (in progress)
 
-sat_engine_compact is the next derivative, planned as release 1.2: the base's released RTL, clocks,
-ports and latency in a die of at most 2.78 mm2, 20% below release 1.0's, under the qualification
-stepping's rules, with its locked limits in `signoff/sat_engine_compact.limits.toml`. Its floorplan and
-clocking plan, reviewed before any layout work (review rows C1 to C8 in
-[doc/design_review.rst](doc/design_review.rst), with C9 to C11 from the layout runs), are in the specification's section on the derivative:
-the line-buffer macros unturned in two rows around the pixel channel, the histogram macros on the north
-and south edges, in 1,866.24 x 1,466.64 um (2,737,102 um2, 1.272:1). It builds through
-`flow/sat_engine_compact.mk`, which runs the grade's stage scripts and sets the base's floorplan, grid,
-pin and clock scripts for the new arrangement, and ends with the ECO script as a stage of its own. With
-those scripts the base's databases come out byte for byte as in its run of record through the clock tree,
-and the grade's through global routing.
+sat_engine_compact is the next derivative, planned as release 1.2: the base's RTL, clocks, ports and
+latency in a die of at most 2.78 mm2, 20% below release 1.0's, under the qualification stepping's
+rules, with its locked limits in `signoff/sat_engine_compact.limits.toml`. Its floorplan and clocking
+plan, reviewed before any layout work (review rows C1 to C8 in
+[doc/design_review.rst](doc/design_review.rst), with C9 to C11 from the layout runs), are in the
+specification's section on the derivative: the line-buffer macros unturned in two rows around the pixel
+channel, the histogram macros on the north and south edges, in 1,866.24 x 1,466.64 um (2,737,102 um2,
+1.272:1). It builds through `flow/sat_engine_compact.mk`, which runs the grade's stage scripts and sets
+the base's floorplan, grid, pin and clock scripts for the new arrangement, and ends with the ECO script
+as a stage of its own.
 
 Three floorplans were tried ([runs/compact_floorplan.rst](runs/compact_floorplan.rst),
-[runs/compact_route.rst](runs/compact_route.rst)). The plan as written overflowed at global routing
-between H3 and LB5. The second, with a deeper south band, routed globally, but its clock trees crossed
-the line-buffer rows through the corridors, for 0.945 ns of `clk_core` skew on the global routes. The
-third builds a clock tree per region and had 0.458 ns. The global-route stage's two hold steps, which
-could not finish in these rows, now start the SRAM delay cells past the halo and repair hold on the
-routes' parasitics read back from a file.
-
-The third floorplan routes with no violation left, with +0.006 ns of setup and -0.053 ns of hold on the
-extracted wires before post-route repair. Its post-route stage then stopped on the port-net check,
-because the global-route stage's hold cells had pushed the buffer of `s_axi_wstrb[1]` 64 um from its
-pin. Port buffers are now fixed in place and at their size from the clock tree on. That run passed
-global routing with no overflow but -0.170 ns of setup at the stage's end, and was in detailed routing
-when these figures were written. So the derivative has no final database,
-ECO stage, views or sign-off yet, and no column in the targets below.
+[runs/compact_route.rst](runs/compact_route.rst)). The third builds a clock tree per region, starts the
+global-route stage's SRAM delay cells past the halo and repairs hold there on the routes' parasitics
+read back from a file. Its input port buffers are fixed in place and at their size from the clock tree
+on. With the mended RTL it now runs through detailed routing (no violation), post-route repair (no
+antenna net left, port nets within reach) and its final stage, at +0.051 ns of setup and +0.005 ns of
+hold in the flow's own timing. The ECO stage's first round met its targets (+0.064 ns setup, +0.050 ns
+hold, 0.20% of instances changed), but its written layout has a Metal2 short between a clock net and the
+net of a hold cell that the round added, and the round stops on a short with a clock wire. The script
+that moves such a cell off the clock wire (baa9754) was running on it when these figures were written.
+So the derivative has no views or sign-off yet and no column in the targets below.
 
 `make signoff` builds it beside the released designs with `-k`, so that its failure leaves them to
-finish, and then fails as a whole while the derivative's flow stops. `make test` carries it through global placement and its early sign-off, which passes, and
-`.ci/run` of 09b585e took 25 minutes with it, beside two layout runs on this machine. Open are the
-post-route stage, one antenna net that three rounds of diodes did not mend, the ECO stage, sign-off and
-its own checks, the layout picture, the clock latency for the integration notes, and a run of record of
-all four designs for release 1.2.
+finish, and then fails as a whole while the derivative's flow stops. `make test` carries it through
+global placement and its early sign-off, which passes. Open are the ECO stage, sign-off and its own
+checks, the layout picture, the clock latency for the integration notes, and a run of record of all four
+designs for release 1.2.
 
 ## Targets
 
-Every figure below is from the run of record of release 1.1.1 (commit b6d65a8), by sign-off or by the
-project's own scripts in `scripts/`. The limits are the specification's. The ECO's sign-off
-configuration holds the base's limits with its own 60 ps of hold uncertainty first, and its SDC sets
-the 1.0 ns transition limit. The grade's locked limits carry both from the start, with the core clock
-at 125 MHz.
+The base's figures are from the clean-checkout run of 2b8254f and the grade's from that of eeb8b6e
+([runs/signoff_clean_2b8254f.rst](runs/signoff_clean_2b8254f.rst)), by sign-off or by the project's own
+scripts in `scripts/`. The ECO revision of release 1.1.2 has no sign-off yet, so its column is open; its
+last figures, on the eeb8b6e base, are in the run record and in [signoff/pending](signoff/pending). The
+limits are the specification's. The ECO's sign-off configuration holds the base's limits with its own
+60 ps of hold uncertainty first, and its SDC sets the 1.0 ns transition limit. The grade's locked limits
+carry both from the start, with the core clock at 125 MHz.
 
 | target | limit | sat_engine | sat_engine_eco | sat_engine_125 |
 |---|---|---|---|---|
-| throughput | 4.0 pixels per cycle | 4.00 | 4.00 | 4.00 |
-| latency, pixel in to result out | at most 13 cycles | 10, every beat | 10, every beat | 10, every beat |
-| bench on the RTL | all runs pass | pass (16 of 16) | pass | pass (16 of 16) |
-| bench on the netlists (gatesim) | all pass | pass (24 of 24) | pass (24 of 24) | pass (24 of 24) |
-| RTL coverage | 90% lines and branches | 99.2% lines, 98.8% branches | 99.2%, 98.8% | 99.2%, 98.8% |
-| mutants caught | 26 of 30; 14 of 20 in control | 27 of 30 (90%); 19 of 20 | 26 of 30 (86.7%); 19 of 20 | 26 of 30 (86.7%); 19 of 20 |
-| size | about 32,000 cells | 33,494 logic cells | 33,494 | 32,633 |
-| setup, slow corner | WNS >= 0 at 115 MHz (grade 125 MHz) | +0.101 ns | +0.093 ns | +0.312 ns |
-| hold, slow and fast corners | WNS >= 0 (uncertainty 40 ps base, 60 ps ECO and grade) | +0.061 ns slow, +0.010 ns fast | +0.100 ns slow, +0.050 ns fast | +0.076 ns slow, +0.017 ns fast |
-| max transition, capacitance, fanout | 1.5 ns base, 1.0 ns ECO and grade; Liberty; 8 | pass | pass | pass |
-| antenna | no violation | pass | pass | pass |
-| routing | Metal1 to Metal5, no open or short | pass, 2.46 m | pass, 2.46 m | pass, 2.49 m |
-| DRC, LVS | clean | pass (0 violations), lvs pass | pass, lvs pass | pass (0 violations), lvs pass |
-| clock insertion delay, skew | 3.0 ns, 0.6 ns | clk_core 2.093 to 2.523 ns, skew 0.430; clk_ctrl skew 0.177 | clk_core 2.088 to 2.522, skew 0.434; clk_ctrl skew 0.178 | clk_core 2.070 to 2.527, skew 0.457; clk_ctrl skew 0.163 |
-| clk_ctrl balanced to clk_core | within 0.3 ns | -0.027 ns | -0.054 ns | -0.007 ns |
-| reset assertions into the running domain | met through the clear arcs | +0.508 ns setup, +0.718 ns hold | +0.570 ns setup, +0.592 ns hold | +0.371 ns setup, +0.681 ns hold |
-| hold cells | under 8% of cell area | 2.15% | 2.40% | 2.01% |
-| outline | 1.6:1, frozen at 2,358.72 x 1,474.20 um | as frozen, pass | as frozen, pass (frozen check pass) | as frozen, pass |
-| utilization | 52% | 53.0% | 53.0% | 52.9% |
-| constraints | sdc, constrained, exceptions | pass | pass | pass |
-| power | figure only | 91.3 mW on the workload run | 91.3 mW | 98.9 mW |
-| static IR drop | 3% per rail | 0.047% | 0.047% | 0.067% |
-| scan shift, every chain | pattern through | pass, 12 chains, final netlist | pass | pass, 12 chains |
-| four-state simulation | no unknown control output | pass (synthesized netlist) | pass (the same netlist) | pass (synthesized netlist) |
-| structure | no undriven net | pass | pass | pass |
-| base layout | release 1.0.1's final DEF, netlist, SPEF and GDS | equal, 5 of 5 digests | - | - |
-| ECO changed instances | at most 4% | - | 0.62% (240 added, 36 resized, 13 moved, of 45,536 base instances) | - |
-| ECO equivalence to the base | equiv, rtl, frozen logic | - | equiv pass, rtl pass, frozen pass | - |
-| ECO freeze of the grid, macros and clock wires | TopMetal1, TopVia1; macros, supply and clock wires | - | frozen layers pass; own check pass (10 macros, 68,463 supply shapes, 1,417 clock nets) | - |
-| hand-off SDC against the mode's own | every port within 1 ps, each mode and corner | pass | pass | pass |
-| models against flat timing | worst five paths within 5 ps | pass, within 1.0 ps | pass, within 1.0 ps | pass, within 2.9 ps for buf_1, buf_4 and buf_16 drivers |
-| delivered SPEF | equal to sign-off's | pass | pass | pass |
-| antenna data in the LEF | every signal pin | pass, 248 pins | pass, 248 pins | pass, 248 pins |
-| hand-off views under the design's cell name | renamed view equal but for the name | pass (sat_engine) | pass (sat_engine) | pass (sat_engine_125, 13 views) |
-| lock | locked files unchanged | pass | pass | pass |
+| throughput | 4.0 pixels per cycle | 4.00 | open | 4.00 |
+| latency, pixel in to result out | at most 13 cycles | 10, every beat | open | 10, every beat |
+| bench on the RTL | all runs pass | pass (16 of 16) | pass (the same RTL) | pass (16 of 16) |
+| bench on the netlists (gatesim) | all pass | pass (24 of 24) | open | pass (24 of 24) |
+| RTL coverage | 90% lines and branches | 99.2% lines, 98.8% branches | 99.2%, 98.8% (the same RTL) | 99.2%, 98.8% |
+| mutants caught | 26 of 30; 14 of 20 in control | 27 of 30 (90%); 19 of 20 | open | 27 of 30 (90%); 19 of 20 |
+| size | about 32,000 cells | 33,455 logic cells | open | 32,619 |
+| setup, slow corner | WNS >= 0 at 115 MHz (grade 125 MHz) | +0.356 ns | open | +0.168 ns |
+| hold, slow and fast corners | WNS >= 0 (uncertainty 40 ps base, 60 ps ECO and grade) | +0.083 ns slow, +0.017 ns fast | open | +0.089 ns slow, +0.012 ns fast |
+| max transition, capacitance, fanout | 1.5 ns base, 1.0 ns ECO and grade; Liberty; 8 | pass | open | pass |
+| antenna | no violation | pass | open | pass |
+| routing | Metal1 to Metal5, no open or short | pass, 2.44 m | open (2 shorts on the eeb8b6e base) | pass, 2.50 m |
+| DRC, LVS | clean | pass (0 violations), lvs pass | open (lvs: the same 2 shorts) | pass (0 violations), lvs pass |
+| clock insertion delay, skew | 3.0 ns, 0.6 ns | clk_core 2.065 to 2.498 ns, skew 0.434; clk_ctrl skew 0.156 | open | clk_core 2.058 to 2.552, skew 0.494; clk_ctrl skew 0.165 |
+| clk_ctrl balanced to clk_core | within 0.3 ns | -0.032 ns | open | +0.029 ns |
+| reset assertions into the running domain | met through the clear arcs | +1.099 ns setup, +0.704 ns hold | open | +0.909 ns setup, +0.646 ns hold |
+| hold cells | under 8% of cell area | 1.97% | open | 1.96% |
+| outline | 1.6:1, frozen at 2,358.72 x 1,474.20 um | as frozen, pass | open | as frozen, pass |
+| utilization | 52% | 52.8% | open | 52.9% |
+| constraints | sdc, constrained, exceptions | pass | open | pass |
+| power | figure only | 91.2 mW on the workload run | open | 99.3 mW |
+| static IR drop | 3% per rail | 0.042% | open | 0.059% |
+| scan shift, every chain | pattern through | pass, 12 chains, final netlist | open | pass, 12 chains |
+| four-state simulation | no unknown control output | pass (synthesized netlist) | open | pass (synthesized netlist) |
+| structure | no undriven net | pass | open | pass |
+| ECO changed instances | at most 4% | - | open | - |
+| ECO equivalence to the base | equiv, rtl, frozen logic | - | open | - |
+| ECO freeze of the grid, macros and clock wires | TopMetal1, TopVia1; macros, supply and clock wires | - | open | - |
+| hand-off SDC against the mode's own | every port within 1 ps, each mode and corner | pass | open | pass |
+| models against flat timing | worst five paths within 5 ps | pass, within 1.7 ps | open | pass, within 3.3 ps for buf_1, buf_4 and buf_16 drivers |
+| delivered SPEF | equal to sign-off's | pass | open | pass |
+| antenna data in the LEF | every signal pin | pass, 248 pins | open | pass, 248 pins |
+| hand-off views under the design's cell name | renamed view equal but for the name | pass (sat_engine, 13 views) | open | pass (sat_engine_125, 13 views) |
+| lock | locked files unchanged | pass | open | pass |
 
 The design is flat, so the sign-off command's timing is already flat timing. The four-state simulation
 runs on the synthesized netlist, because Icarus Verilog 13 rejects a construct of the RTL (a variable
@@ -226,20 +260,19 @@ index into a packed array member of a packed structure, in the register file); t
 netlist's logic as it is, which its equivalence proof shows. Each script of the project's own was seen
 to fail once on a bad input; the run records say how.
 
-Nothing is open in sign-off. What is known and left as it is:
+Open in sign-off is the ECO revision of release 1.1.2, as above. What is known and left as it is:
 
 - The grade's post-route repair session times the nets it creates on placement estimates until they are
-  routed. On the two die-to-die registers where it placed a delay cell it read hold 69 and 72 ps above
-  sign-off, while on the paths it left alone it was within 1.1 ps; its final session equals sign-off
-  within 0.1 ps ([runs/grade_125_ports.rst](runs/grade_125_ports.rst)).
+  routed. In release 1.1.1's run, on the two die-to-die registers where it placed a delay cell, it read
+  hold 69 and 72 ps above sign-off, while on the paths it left alone it was within 1.1 ps
+  ([runs/grade_125_ports.rst](runs/grade_125_ports.rst)). This was not measured again on 1.1.2's layout.
 - The mutant figure of a design moves by one between runs (27 or 26 of 30) when sign-off's proof of
-  mutant 4 does not finish under load; the ECO's draw in the run of record counted it as a survivor.
-  The grade's mutants meet the bar of 26 of 30 exactly.
+  mutant 4 does not finish under load. Both designs counted 27 in the runs above.
 - The delivered netlist `final.v` leaves out the clock tree's and the antenna repair's diode cells that
-  the SPEF names (291 and 228 on the base), so a chip's STA on netlist and SPEF reads those nets a few
-  picoseconds optimistic. The base's final stage is frozen.
-- Holding the ECO's clock wires does not hold their neighbours: the ECO's `clk_ctrl` arrives 25 ps
-  earlier than the base's through lost coupling ([runs/eco.rst](runs/eco.rst)).
+  the SPEF names (291 and 228 on release 1.0.1's base; not counted on 1.1.2's), so a chip's STA on
+  netlist and SPEF reads those nets a few picoseconds optimistic.
+- Holding the ECO's clock wires does not hold their neighbours: in release 1.1.1 the ECO's `clk_ctrl`
+  arrived 25 ps earlier than the base's through lost coupling ([runs/eco.rst](runs/eco.rst)).
 
 ## Tools
 
@@ -278,8 +311,9 @@ made before the grade joined this target, so it built and signed off the two rev
 The four start together, so the run asks for 22 threads in its first hour (base 8, grade 8, derivative
 6) and up to 4 for the ECO and 6 for each sign-off run after it, on 15 cores. Most flow steps run on one
 thread: with three flows asking for 20 threads between them, the one-minute load average on this machine
-stayed between 5 and 16 (sampled each minute for 27 minutes). Release 1.1.1's run of record, with three designs, took 3 hours and 54 minutes; no run of record
-of all four has been made yet.
+stayed between 5 and 16 (sampled each minute for 27 minutes). Release 1.1.1's run of record, with three designs, took 3 hours and 54 minutes.
+The clean-checkout run of eeb8b6e, with all four, took 2 hours and 51 minutes, but its derivative stopped
+at global routing, so no run of all four to the end has been made yet.
 
 `make handoff` also writes, under each revision's `reports/`, the models' correlation with flat timing,
 the pins' antenna data and the comparison of the hand-off views, which name the grade's cell
@@ -309,7 +343,7 @@ grid changes. `build/` may be a link to a cache folder; nothing under it is comm
 | constraints/ | SDC by mode (func, shift) and by clock and interface; `flow.sdc` for the layout flow; `constraints/sat_engine_125/` for the grade, `constraints/sat_engine_compact/` for the derivative |
 | flow/ | synthesis, floorplan, macro and pin placement, power grid, placement, scan, clock tree, routing, post-route repair, GDS, view, hand-off SDC and antenna scripts; `sat_engine_125.mk` and `flow/sat_engine_125/` for the grade, `sat_engine_compact.mk` for the derivative |
 | eco/ | the ECO script, its make rules and the qualification stepping's constraints |
-| scripts/ | the project's own checks (floorplan, scan shift, four-state simulation, clock tree, hold-cell share, reset timing through clear arcs, SPEF against sign-off's, LEF antenna data, model correlation, the ECO's macros, grid and clock wires, the base's layout digests), port hold against sign-off's (`port_hold_compare.py`), the mutant proofs, the ECO's starting figures and equivalence proof, the GDS and congestion pictures, the derivative's global-route analysis session and the generator of sign-off's power feed points |
+| scripts/ | the project's own checks (floorplan, scan shift, four-state simulation, clock tree, hold-cell share, reset timing through clear arcs, SPEF against sign-off's, LEF antenna data, model correlation, the ECO's macros, grid and clock wires), the digests of release 1.0.1's base (run at b6d65a8, outside the build), port hold against sign-off's (`port_hold_compare.py`), the mutant proofs, the ECO's starting figures and equivalence proof, the GDS and congestion pictures, the derivative's global-route analysis session and the generator of sign-off's power feed points |
 | signoff/ | sign-off configurations of both revisions, the grade and the derivative, locked limits and the pending list |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run table, run records and layout pictures |
