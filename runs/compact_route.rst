@@ -188,14 +188,36 @@ The ECO stage then stopped twice:
   violation in its written layout.
 - Round 2 reads round 1's database, and its check of the written layout found two Metal2 shorts between
   ``clknet_4_8_0_clock_region_3_net`` and ``hold_eco1_33_net19770``, a first-round hold cell's net.
-  A clock net in a violation stops the ECO. The check now routes the signal nets of such a violation
-  afresh around the held clock wires, up to three times (c03b624).
+  A clock net in a violation stops the ECO. The check now runs in a session of its own on the written
+  database (05645b3) and routes the signal nets of such a violation afresh, up to three times (c03b624).
+  With that, round 1 found the short itself, and three reroutes left it: the hold cell's pin lay under the
+  clock wire. A cell that the ECO added with a pin at such a marker is now moved along its row
+  (4522114, baa9754). Round 1 then moved ``hold_eco1_33_19772`` by -18.24 um and ended with no violation
+  in its written layout; round 2 found nothing to repair.
+
+Sign-off of that layout ran in the same build folder, not from a clean checkout::
+
+    SIGNOFF FAIL sat_engine_compact (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+    error run: runs/signoff.csv has no row for sat_engine_compact: run once with --record, and commit it
+
+DRC (0), LVS, routing, antenna, electrical, frozen and the goals passed, with setup +0.018 ns at the slow
+corner, hold +0.138 ns slow and +0.050 ns fast, 33,296 logic cells, 2.892 m of wire, 90.9 mW and a die of
+2,737,102 um2. The own checks passed but two::
+
+    FAIL utilization 68.7%, target 66% +- 2%
+    clock_report: FAIL: clk_core skew 0.622 ns over 0.6 ns (u_line_buffer/near_select[5]_reg/CLK 2.349 to u_threshold_unit/total[59]_reg/CLK 2.972)
+    clock_report: FAIL: clk_ctrl mean latency -0.567 ns from clk_core, over 0.3 ns
+
+The floorplan check holds the final database to the placed target, and repair, the hold cells and the
+ECO added 2.7 points. The mean latencies are 2.482 ns on ``clk_core`` and 1.942 ns on ``clk_ctrl`` at
+the slow corner: the per-region trees of ``clk_core`` grew after the clock-tree stage's balance
+(-0.226 ns on the global routes), and that balance was not repeated after routing.
 
 Not run or still open
 ---------------------
 
-- The ECO stage with the mend of baa9754 was running when this record was written, so the derivative has
-  no ECO result, views, sign-off, layout picture or figure for its targets column yet.
+- The two own checks above fail, and a sign-off with ``--record`` of the derivative has not been
+  committed, so it is not signed off. No clean-checkout run of the derivative to the end was made.
 - The runs of this section's first paragraphs went on from the eeb8b6e run's databases in a build folder
   of their own, at 6 threads; the ECO stage reran from the flow's final database after each script
   change.

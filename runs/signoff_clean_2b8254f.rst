@@ -20,7 +20,8 @@ eeb8b6e      ``make signoff``, all four designs, empty build      grade: SIGNOFF
 4522114      ``make signoff-eco`` with the second run's base      stopped for the next script: its
              folder                                               round 1 found no free spot for the
                                                                   two cells
-baa9754      the same                                             running when this was written
+baa9754      the same                                             stopped in round 1 on one short
+                                                                  that three mends left
 ===========  ===================================================  ====================================
 
 The build stamps hold each stage's input content, so a copied folder reruns exactly the stages whose
@@ -75,9 +76,15 @@ reported::
     eco: round 1, no free spot along the row for hold_eco1_67_16991, wire16896; the check of the written layout judges them
 
 so the mend looks up to 200 sites either way, first for a spot clear of every clock wire and then for
-one clear of the marker alone (baa9754). That run had not finished when this record was written, so the
-ECO revision of release 1.1.2 has no sign-off yet and its misses of the eeb8b6e run stand in
-``signoff/pending``.
+one clear of the marker alone (baa9754). In that run the mend moved ``hold_eco1_67_16991`` by 28.8 um
+and ``wire16896`` by 12.48 um, and the short of ``_11081_`` went away. The short near ``_01872_`` moved to
+the hold cell's output net, ``hold_eco1_67_net16989``, on Metal2 at 1195.58 to 1195.78, 414.82 to
+415.11 um, about 4.5 um above the pin D of ``u_pitch_interpolator/drift_x[9]_reg`` (1195.40 to 1195.82,
+410.10 to 410.62 um). The hold cell now sits above the flop, so its net comes down to the pin across
+the leaf wire of ``clknet_leaf_222_clk_core_ungated_net``, which the ECO holds; in the base the net came
+from the mux below. Three reroutes gave the same marker and the round stopped. Moving a base cell, or
+choosing a spot on the driver's side of the load, was not tried. So the ECO revision of release 1.1.2
+has no sign-off, and its misses of the eeb8b6e run stand in ``signoff/pending``.
 
 Sign-off
 --------

@@ -31,9 +31,11 @@ the ECO revision is not. The runs were made in clean clones beside the locked li
   post-route stage with the earlier databases taken from the first clone (their inputs are unchanged).
   It printed SIGNOFF PASS (29 checks), with every own check passing.
 - The ECO revision's shorts came back on the new base. Its script now checks the written layout in a
-  session of its own and moves the cells it added off a clock wire (commits 05645b3, 4522114 and
-  baa9754). The run of baa9754 was still going when this was written, so the ECO revision stands in
-  [signoff/pending](signoff/pending) with the eeb8b6e figures, and `make handoff` has not run.
+  session of its own, routes a signal net shorted with a held clock wire again, and moves a cell it
+  added off the clock wire (commits 05645b3, c03b624, 4522114 and baa9754). In the run of baa9754 one
+  short stayed: the moved hold cell's net now reaches its flop's pin D across the clock leaf, and the
+  first round stopped. So the ECO revision stands in [signoff/pending](signoff/pending) with the
+  eeb8b6e figures, and `make handoff` of release 1.1.2 has not run.
 
 What changed since release 1.1.1:
 
@@ -195,17 +197,21 @@ global-route stage's SRAM delay cells past the halo and repairs hold there on th
 read back from a file. Its input port buffers are fixed in place and at their size from the clock tree
 on. With the mended RTL it now runs through detailed routing (no violation), post-route repair (no
 antenna net left, port nets within reach) and its final stage, at +0.051 ns of setup and +0.005 ns of
-hold in the flow's own timing. The ECO stage's first round met its targets (+0.064 ns setup, +0.050 ns
-hold, 0.20% of instances changed), but its written layout has a Metal2 short between a clock net and the
-net of a hold cell that the round added, and the round stops on a short with a clock wire. The script
-that moves such a cell off the clock wire (baa9754) was running on it when these figures were written.
-So the derivative has no views or sign-off yet and no column in the targets below.
+hold in the flow's own timing. Its ECO stage, with the cell that covered a clock wire moved, ended with
+no violation in its written layout and 0.20% of instances changed. Sign-off of that layout (in a build
+folder of its own at baa9754, not from a clean checkout) passed 30 checks, among them DRC, LVS, routing,
+slack (+0.018 ns setup, +0.050 ns hold) and the die-area goal (2.737 mm2). Its record check failed
+because `runs/signoff.csv` had no rows for it yet. Two own checks fail and stand in
+[signoff/pending](signoff/pending): utilization on the final database is 68.7% against the derivative's
+66% +- 2%, and `clk_core` skew is 0.622 ns (limit 0.6) with `clk_ctrl` 0.567 ns early on `clk_core`
+(limit 0.3). So the derivative is not signed off and has no column in the targets below.
 
 `make signoff` builds it beside the released designs with `-k`, so that its failure leaves them to
 finish, and then fails as a whole while the derivative's flow stops. `make test` carries it through
-global placement and its early sign-off, which passes. Open are the ECO stage, sign-off and its own
-checks, the layout picture, the clock latency for the integration notes, and a run of record of all four
-designs for release 1.2.
+global placement and its early sign-off, which passes. Open are the two own checks, the record rows,
+the clock latency for the integration notes, and a run of record of all four designs for release 1.2.
+
+![final GDS of sat_engine_compact at commit baa9754 (build folder of its own, not signed off)](runs/sat_engine_compact_layout.png)
 
 ## Targets
 
