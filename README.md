@@ -204,12 +204,13 @@ slack (+0.018 ns setup, +0.050 ns hold) and the die-area goal (2.737 mm2). Its r
 because `runs/signoff.csv` had no rows for it yet. Two own checks fail and stand in
 [signoff/pending](signoff/pending): utilization on the final database is 68.7% against the derivative's
 66% +- 2%, and `clk_core` skew is 0.622 ns (limit 0.6) with `clk_ctrl` 0.567 ns early on `clk_core`
-(limit 0.3). So the derivative is not signed off and has no column in the targets below.
+(limit 0.3). A second sign-off of the same layout with `--record` printed SIGNOFF PASS (30 checks) and
+wrote the derivative's rows of `runs/signoff.csv`. With two own checks failing, the derivative is not
+signed off and has no column in the targets below.
 
 `make signoff` builds it beside the released designs with `-k`, so that its failure leaves them to
 finish, and then fails as a whole while the derivative's flow stops. `make test` carries it through
-global placement and its early sign-off, which passes. Open are the two own checks, the record rows,
-the clock latency for the integration notes, and a run of record of all four designs for release 1.2.
+global placement and its early sign-off, which passes. Open are the two own checks, the clock latency for the integration notes, and a run of record of all four designs for release 1.2.
 
 ![final GDS of sat_engine_compact at commit baa9754 (build folder of its own, not signed off)](runs/sat_engine_compact_layout.png)
 
