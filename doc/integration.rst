@@ -27,19 +27,19 @@ the block and the chip's clock tree should deliver ``clk_core`` and ``clk_ctrl``
 pins at the same time as to the neighbours' registers.
 
 The mean clock latency from the clock pin to the register clock pins (SRAM macros and clock gates
-aside) is, in ns, as sign-off measured it in the clean-checkout runs of release 1.1.2 (the base at
-commit 2b8254f, the grade at eeb8b6e):
+aside) is, in ns, as sign-off measured it in the clean-clone runs of release 1.1.2 (the base and the
+grade at commit 15af391, equal to their runs at 2b8254f and eeb8b6e; the ECO revision at 759401a):
 
 ==============  ======  ========  ========
 revision        corner  clk_core  clk_ctrl
 ==============  ======  ========  ========
 base            slow    2.211     2.180
 base            fast    0.972     0.929
+sat_engine_eco  slow    2.208     2.178
+sat_engine_eco  fast    0.970     0.929
 sat_engine_125  slow    2.212     2.239
 sat_engine_125  fast    0.962     0.953
 ==============  ======  ========  ========
-
-The ECO revision of release 1.1.2 has no sign-off yet, so its figures are not given here.
 
 These include the delay of the ``sg13g2_buf_4`` that the constraints assume as the clock pins' driver,
 9 to 55 ps of each figure. The sign-off timer counts a budget from one register near that mean, at its
@@ -117,9 +117,11 @@ on TopMetal1 and TopVia1, which only the supply grid uses. The project's own
 status) and every supply wire and via on all layers, the Metal5 straps included, with the base's.
 Neither check compares the clock nets' wires. They are kept because the ECO script never routes a
 clock net again: a router stop on a clock net, or a clock net written with a broken wire, ends the ECO
-with an error that names the net. A short between a held clock wire and a signal net, found by a check
-of the written layout in a session of its own, has the cell that the ECO added there moved along its row
-and the signal net routed again; a short that stays ends the ECO.
+with an error that names the net. A cell that the ECO adds with a pin at a clock wire is moved along its
+row, or to a row nearby, before the route. A short between a held clock wire and a signal net, found by a
+check of the written layout in a session of its own, has the cell that the ECO added there moved along
+its row, or, where the short lies on the way to a pin of the base, the net's new cells moved beyond that
+pin, and the signal net routed again; a short that stays ends the ECO.
 
 The chip must re-read the ECO revision's GDS, netlist, Liberty models, SDC and SPEF. Its abstract LEF
 is unchanged in pins, outline and blockages. In release 1.1.1 its antenna data equalled the base's,

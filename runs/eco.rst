@@ -340,3 +340,28 @@ The figures are sign-off's and the project's own checks' in the runs of record o
 ``clk_ctrl_trunk_0_net`` fell from 29.7 to 11.8 fF, which sign-off's extraction counts to ground. Holding
 the clock wires does not hold their neighbours, so an ECO can still move clock arrivals by some tens of
 picoseconds. Nothing checks that, beyond the clock report's limits.
+
+Release 1.1.2
+-------------
+
+Release 1.1.2's base is a new layout (the row index is one bit wider), and the ECO runs on it with the
+same limits. Two places of the new layout failed the ECO until 759401a: a new cell whose pins lay under
+a held clock leaf's Metal2 found no free spot within 40 sites of its row, and the router, told to keep the
+clock wire, connected the pin across it. Sign-off found the shorts; the ECO's own check of the written
+layout, in its routing session, did not. The script now checks the written layout in a session of its
+own, routes a signal net shorted with a clock wire again, moves a new cell off a clock wire to a row
+nearby where its own row has no spot, and, where the short lies on the way to a pin of the base, moves
+the net's new cells beyond that pin. The runs, and the lines that decided each step, are in
+``runs/signoff_clean_2b8254f.rst`` and ``runs/signoff_clean_759401a.rst``.
+
+=============================  ========================================
+figure                         release 1.1.2 (759401a, on 15af391's base)
+=============================  ========================================
+changed instances              0.63% (247 added, 29 resized, 9 moved)
+setup, slow corner             +0.381 ns (base +0.356 ns)
+hold, slow and fast corner     +0.152 and +0.050 ns
+clk_core skew, base and ECO    0.434 and 0.430 ns
+clk_ctrl from clk_core, ECO    -0.031 ns (base -0.032 ns)
+=============================  ========================================
+
+The figures are sign-off's and the clock report's in the sign-off of 759401a's layout.

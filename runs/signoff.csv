@@ -50,17 +50,17 @@ sat_engine_compact,wire_length_um,2.89192e+06
 sat_engine_eco,bench_cycles,41193
 sat_engine_eco,bench_latency_cycles,10
 sat_engine_eco,bench_pixels_per_cycle,4
-sat_engine_eco,cell_area_um2,715209
+sat_engine_eco,cell_area_um2,715302
 sat_engine_eco,core_area_um2,3.39447e+06
 sat_engine_eco,die_area_um2,3.47723e+06
-sat_engine_eco,eco_changed_pct,0.617189
+sat_engine_eco,eco_changed_pct,0.614898
 sat_engine_eco,excepted_endpoints,8
 sat_engine_eco,exceptions,6
-sat_engine_eco,hold_slack_ns,0.050463
+sat_engine_eco,hold_slack_ns,0.050486
 sat_engine_eco,max_delays_ns,8.696
 sat_engine_eco,period_ns,8.696
-sat_engine_eco,power_mw,91.2194
-sat_engine_eco,setup_slack_ns,0.381147
+sat_engine_eco,power_mw,91.2249
+sat_engine_eco,setup_slack_ns,0.38135
 sat_engine_eco,synth_cells,33472
 sat_engine_eco,timed_endpoints,28775
-sat_engine_eco,wire_length_um,2.44137e+06
+sat_engine_eco,wire_length_um,2.44173e+06

@@ -18,24 +18,27 @@ tests in [doc/design_review.rst](doc/design_review.rst).
 ## Release 1.1.2
 
 Release 1.1.2 mends the row index, which changes the netlist, so the base, the ECO revision and the
-125 MHz grade are laid out anew. It is not signed off as a whole yet: the base and the grade are, and
-the ECO revision is not. The runs were made in clean clones beside the locked limits, with
-`make signoff` or its per-design targets at 8 threads and `SIGNOFF_ARGS=--record`
-([runs/signoff_clean_2b8254f.rst](runs/signoff_clean_2b8254f.rst)):
+125 MHz grade are laid out anew. All three are signed off. The runs were made in clean clones beside
+the locked limits, with per-design targets of `make signoff` and `SIGNOFF_ARGS=--record`
+([runs/signoff_clean_759401a.rst](runs/signoff_clean_759401a.rst), and for the runs before them
+[runs/signoff_clean_2b8254f.rst](runs/signoff_clean_2b8254f.rst)):
 
-- In the clone of eeb8b6e, `make signoff` built all four designs from an empty build folder in 2 hours
-  and 51 minutes. The grade printed SIGNOFF PASS (29 checks) with every own check passing. The base
-  failed sign-off's slew check on four pins. The ECO revision built on that base failed its routing and
-  LVS checks on two shorts with clock wires, and the derivative stopped at global routing.
-- In the clone of 2b8254f, whose post-route script buffers those nets, the base was rebuilt from its
-  post-route stage with the earlier databases taken from the first clone (their inputs are unchanged).
-  It printed SIGNOFF PASS (29 checks), with every own check passing.
-- The ECO revision's shorts came back on the new base. Its script now checks the written layout in a
-  session of its own, routes a signal net shorted with a held clock wire again, and moves a cell it
-  added off the clock wire (commits 05645b3, c03b624, 4522114 and baa9754). In the run of baa9754 one
-  short stayed: the moved hold cell's net now reaches its flop's pin D across the clock leaf, and the
-  first round stopped. So the ECO revision stands in [signoff/pending](signoff/pending) with the
-  eeb8b6e figures, and `make handoff` of release 1.1.2 has not run.
+- In a clone of 15af391, `make signoff-base` and `make signoff-grade` built the base and the grade
+  from an empty build folder at 8 threads each. Both printed SIGNOFF PASS (29 checks) with every own
+  check passing, and every figure of `runs/signoff.csv` came out equal to the earlier runs' (the base's
+  of 2b8254f, the grade's of eeb8b6e), so both layouts repeat from the committed files.
+- In a clone of 759401a, with that base's build folder copied in, `make signoff-eco` built the ECO
+  revision in two rounds and signed it off. Its layout has no short and no open; sign-off failed only
+  on the two rows of [signoff/pending](signoff/pending) that had held the shorts of earlier runs, with
+  nothing under them. With those rows removed (c9b8fac), the sign-off of the same layout printed
+  SIGNOFF PASS (30 checks), with every own check passing, the frozen layout check among them.
+- The ECO script of 759401a moves a new cell with a pin at a clock wire to a row nearby when its own
+  row has no free spot, and, where the check of the written layout finds a short on the way to a pin of
+  the base, moves that net's new cells beyond the pin. In the run above the first rule moved 13 cells
+  and the written layout had no short on a clock net, so the second rule did not run.
+- `make handoff` then gathered the three designs' views in the clone of c9b8fac, with the grade's
+  build folder copied in, and its equivalence proof of the ECO revision passed (equiv, rtl, frozen).
+- CI (`.ci/run`) of c9b8fac passed in a clean clone, in 26 minutes beside these runs.
 
 What changed since release 1.1.1:
 
@@ -216,50 +219,49 @@ global placement and its early sign-off, which passes. Open are the two own chec
 
 ## Targets
 
-The base's figures are from the clean-checkout run of 2b8254f and the grade's from that of eeb8b6e
-([runs/signoff_clean_2b8254f.rst](runs/signoff_clean_2b8254f.rst)), by sign-off or by the project's own
-scripts in `scripts/`. The ECO revision of release 1.1.2 has no sign-off yet, so its column is open; its
-last figures, on the eeb8b6e base, are in the run record and in [signoff/pending](signoff/pending). The
-limits are the specification's. The ECO's sign-off configuration holds the base's limits with its own
+The base's and the grade's figures are from the clean-clone runs of 15af391 (equal to those of the runs
+of 2b8254f and eeb8b6e), and the ECO revision's from the sign-off of its layout at 759401a in a clean clone
+of c9b8fac ([runs/signoff_clean_759401a.rst](runs/signoff_clean_759401a.rst)), by sign-off or by the
+project's own scripts in `scripts/`. The limits are the specification's. The ECO's sign-off configuration holds the base's limits with its own
 60 ps of hold uncertainty first, and its SDC sets the 1.0 ns transition limit. The grade's locked limits
 carry both from the start, with the core clock at 125 MHz.
 
 | target | limit | sat_engine | sat_engine_eco | sat_engine_125 |
 |---|---|---|---|---|
-| throughput | 4.0 pixels per cycle | 4.00 | open | 4.00 |
-| latency, pixel in to result out | at most 13 cycles | 10, every beat | open | 10, every beat |
+| throughput | 4.0 pixels per cycle | 4.00 | 4.00 | 4.00 |
+| latency, pixel in to result out | at most 13 cycles | 10, every beat | 10, every beat | 10, every beat |
 | bench on the RTL | all runs pass | pass (16 of 16) | pass (the same RTL) | pass (16 of 16) |
-| bench on the netlists (gatesim) | all pass | pass (24 of 24) | open | pass (24 of 24) |
+| bench on the netlists (gatesim) | all pass | pass (24 of 24) | pass (24 of 24) | pass (24 of 24) |
 | RTL coverage | 90% lines and branches | 99.2% lines, 98.8% branches | 99.2%, 98.8% (the same RTL) | 99.2%, 98.8% |
-| mutants caught | 26 of 30; 14 of 20 in control | 27 of 30 (90%); 19 of 20 | open | 27 of 30 (90%); 19 of 20 |
-| size | about 32,000 cells | 33,455 logic cells | open | 32,619 |
-| setup, slow corner | WNS >= 0 at 115 MHz (grade 125 MHz) | +0.356 ns | open | +0.168 ns |
-| hold, slow and fast corners | WNS >= 0 (uncertainty 40 ps base, 60 ps ECO and grade) | +0.083 ns slow, +0.017 ns fast | open | +0.089 ns slow, +0.012 ns fast |
-| max transition, capacitance, fanout | 1.5 ns base, 1.0 ns ECO and grade; Liberty; 8 | pass | open | pass |
-| antenna | no violation | pass | open | pass |
-| routing | Metal1 to Metal5, no open or short | pass, 2.44 m | open (2 shorts on the eeb8b6e base) | pass, 2.50 m |
-| DRC, LVS | clean | pass (0 violations), lvs pass | open (lvs: the same 2 shorts) | pass (0 violations), lvs pass |
-| clock insertion delay, skew | 3.0 ns, 0.6 ns | clk_core 2.065 to 2.498 ns, skew 0.434; clk_ctrl skew 0.156 | open | clk_core 2.058 to 2.552, skew 0.494; clk_ctrl skew 0.165 |
-| clk_ctrl balanced to clk_core | within 0.3 ns | -0.032 ns | open | +0.029 ns |
-| reset assertions into the running domain | met through the clear arcs | +1.099 ns setup, +0.704 ns hold | open | +0.909 ns setup, +0.646 ns hold |
-| hold cells | under 8% of cell area | 1.97% | open | 1.96% |
-| outline | 1.6:1, frozen at 2,358.72 x 1,474.20 um | as frozen, pass | open | as frozen, pass |
-| utilization | 52% | 52.8% | open | 52.9% |
-| constraints | sdc, constrained, exceptions | pass | open | pass |
-| power | figure only | 91.2 mW on the workload run | open | 99.3 mW |
-| static IR drop | 3% per rail | 0.042% | open | 0.059% |
-| scan shift, every chain | pattern through | pass, 12 chains, final netlist | open | pass, 12 chains |
-| four-state simulation | no unknown control output | pass (synthesized netlist) | open | pass (synthesized netlist) |
-| structure | no undriven net | pass | open | pass |
-| ECO changed instances | at most 4% | - | open | - |
-| ECO equivalence to the base | equiv, rtl, frozen logic | - | open | - |
-| ECO freeze of the grid, macros and clock wires | TopMetal1, TopVia1; macros, supply and clock wires | - | open | - |
-| hand-off SDC against the mode's own | every port within 1 ps, each mode and corner | pass | open | pass |
-| models against flat timing | worst five paths within 5 ps | pass, within 1.7 ps | open | pass, within 3.3 ps for buf_1, buf_4 and buf_16 drivers |
-| delivered SPEF | equal to sign-off's | pass | open | pass |
-| antenna data in the LEF | every signal pin | pass, 248 pins | open | pass, 248 pins |
-| hand-off views under the design's cell name | renamed view equal but for the name | pass (sat_engine, 13 views) | open | pass (sat_engine_125, 13 views) |
-| lock | locked files unchanged | pass | open | pass |
+| mutants caught | 26 of 30; 14 of 20 in control | 27 of 30 (90%); 19 of 20 | 27 of 30 (90%); 19 of 20 | 27 of 30 (90%); 19 of 20 |
+| size | about 32,000 cells | 33,455 logic cells | 33,455 logic cells | 32,619 |
+| setup, slow corner | WNS >= 0 at 115 MHz (grade 125 MHz) | +0.356 ns | +0.381 ns | +0.168 ns |
+| hold, slow and fast corners | WNS >= 0 (uncertainty 40 ps base, 60 ps ECO and grade) | +0.083 ns slow, +0.017 ns fast | +0.152 ns slow, +0.050 ns fast | +0.089 ns slow, +0.012 ns fast |
+| max transition, capacitance, fanout | 1.5 ns base, 1.0 ns ECO and grade; Liberty; 8 | pass | pass | pass |
+| antenna | no violation | pass | pass | pass |
+| routing | Metal1 to Metal5, no open or short | pass, 2.44 m | pass, 2.44 m | pass, 2.50 m |
+| DRC, LVS | clean | pass (0 violations), lvs pass | pass (0 violations), lvs pass | pass (0 violations), lvs pass |
+| clock insertion delay, skew | 3.0 ns, 0.6 ns | clk_core 2.065 to 2.498 ns, skew 0.434; clk_ctrl skew 0.156 | clk_core 2.062 to 2.492, skew 0.430; clk_ctrl skew 0.156 | clk_core 2.058 to 2.552, skew 0.494; clk_ctrl skew 0.165 |
+| clk_ctrl balanced to clk_core | within 0.3 ns | -0.032 ns | -0.031 ns | +0.029 ns |
+| reset assertions into the running domain | met through the clear arcs | +1.099 ns setup, +0.704 ns hold | +1.134 ns setup, +0.732 ns hold | +0.909 ns setup, +0.646 ns hold |
+| hold cells | under 8% of cell area | 1.97% | 2.21% | 1.96% |
+| outline | 1.6:1, frozen at 2,358.72 x 1,474.20 um | as frozen, pass | as frozen, pass (frozen check pass) | as frozen, pass |
+| utilization | 52% | 52.8% | 52.9% | 52.9% |
+| constraints | sdc, constrained, exceptions | pass | pass | pass |
+| power | figure only | 91.2 mW on the workload run | 91.2 mW | 99.3 mW |
+| static IR drop | 3% per rail | 0.042% | 0.043% | 0.059% |
+| scan shift, every chain | pattern through | pass, 12 chains, final netlist | pass, 12 chains | pass, 12 chains |
+| four-state simulation | no unknown control output | pass (synthesized netlist) | pass (the same netlist) | pass (synthesized netlist) |
+| structure | no undriven net | pass | pass | pass |
+| ECO changed instances | at most 4% | - | 0.61% by sign-off (the script: 247 added, 29 resized, 9 moved, of 45,299 base instances) | - |
+| ECO equivalence to the base | equiv, rtl, frozen logic | - | equiv pass, rtl pass, frozen pass | - |
+| ECO freeze of the grid, macros and clock wires | TopMetal1, TopVia1; macros, supply and clock wires | - | frozen layers pass; own check pass (10 macros, 68,463 supply shapes, 1,381 clock nets) | - |
+| hand-off SDC against the mode's own | every port within 1 ps, each mode and corner | pass | pass | pass |
+| models against flat timing | worst five paths within 5 ps | pass, within 1.7 ps | pass, within 1.7 ps | pass, within 3.3 ps for buf_1, buf_4 and buf_16 drivers |
+| delivered SPEF | equal to sign-off's | pass | pass | pass |
+| antenna data in the LEF | every signal pin | pass, 248 pins | pass, 248 pins | pass, 248 pins |
+| hand-off views under the design's cell name | renamed view equal but for the name | pass (sat_engine, 13 views) | pass (sat_engine, 13 views) | pass (sat_engine_125, 13 views) |
+| lock | locked files unchanged | pass | pass | pass |
 
 The design is flat, so the sign-off command's timing is already flat timing. The four-state simulation
 runs on the synthesized netlist, because Icarus Verilog 13 rejects a construct of the RTL (a variable
@@ -267,17 +269,19 @@ index into a packed array member of a packed structure, in the register file); t
 netlist's logic as it is, which its equivalence proof shows. Each script of the project's own was seen
 to fail once on a bad input; the run records say how.
 
-Open in sign-off is the ECO revision of release 1.1.2, as above. What is known and left as it is:
+Nothing of the three released designs is open in sign-off. What is known and left as it is:
 
 - The grade's post-route repair session times the nets it creates on placement estimates until they are
   routed. In release 1.1.1's run, on the two die-to-die registers where it placed a delay cell, it read
   hold 69 and 72 ps above sign-off, while on the paths it left alone it was within 1.1 ps
   ([runs/grade_125_ports.rst](runs/grade_125_ports.rst)). This was not measured again on 1.1.2's layout.
 - The mutant figure of a design moves by one between runs (27 or 26 of 30) when sign-off's proof of
-  mutant 4 does not finish under load. Both designs counted 27 in the runs above.
+  mutant 4 does not finish under load. All three counted 27 in the runs above; the ECO revision's first
+  sign-off of the same layout, beside the derivative's flow, counted 26.
 - The delivered netlist `final.v` leaves out the clock tree's and the antenna repair's diode cells that
-  the SPEF names (291 and 228 on release 1.0.1's base; not counted on 1.1.2's), so a chip's STA on
-  netlist and SPEF reads those nets a few picoseconds optimistic.
+  the SPEF names (291 and 228 on release 1.0.1's base; 512 `sg13g2_antennanp` cells in the final DEF
+  of 1.1.2's base in the 15af391 run, none of them in its `final.v`), so a chip's STA on netlist and
+  SPEF reads those nets a few picoseconds optimistic.
 - Holding the ECO's clock wires does not hold their neighbours: in release 1.1.1 the ECO's `clk_ctrl`
   arrived 25 ps earlier than the base's through lost coupling ([runs/eco.rst](runs/eco.rst)).
 
