@@ -78,3 +78,6 @@ compact_eeb8b6e,2026-12-22,eeb8b6e,global_route,-,-,-,-,-,-
 compact_7bd121a,2026-12-22,7bd121a,global_route,0.102,0.000,-0.201,0,-,742614
 compact_7bd121a,2026-12-22,7bd121a,routed,-0.081,-0.081,-0.297,0,0,-
 compact_7bd121a,2026-12-22,7bd121a,final,0.051,0.000,0.005,0,0,-
+release_15af391,2026-12-22,15af391,signoff,0.356,0.000,0.017,0,0,712651
+grade125_15af391,2026-12-22,15af391,signoff,0.168,0.000,0.012,0,0,715314
+release_eco_759401a,2026-12-22,759401a,signoff,0.381,0.000,0.050,0,0,715302
