@@ -220,5 +220,16 @@ The base's supply rule applies unchanged. The chip's grid crosses the block with
 one VSS strap in every 200 um of its height, and the derivative's sign-off judges IR drop with feed points
 at those crossings only (252 VDD and 259 VSS points on its 36 VDD and 37 VSS TopMetal1 straps).
 
-The derivative's clock latency at each corner and its delivered SDC files come from its sign-off and its
-views, which have not been built yet; the README gives the state of its flow.
+The derivative's mean clock latency, as sign-off measured it at commit 759401a, is in ns:
+
+==================  ======  ========  ========
+revision            corner  clk_core  clk_ctrl
+==================  ======  ========  ========
+sat_engine_compact  slow    2.482     1.942
+sat_engine_compact  fast    1.224     0.872
+==================  ======  ========  ========
+
+``clk_ctrl`` arrives 0.54 ns (slow) and 0.35 ns (fast) before ``clk_core`` here, against the base's
+0.03 and 0.04 ns, and the project's clock report fails its 0.3 ns limit on this layout (the README gives
+the state of the derivative). The delivered SDC files of its views give each port delay against the clock
+port in the same way as the base's.

@@ -81,3 +81,4 @@ compact_7bd121a,2026-12-22,7bd121a,final,0.051,0.000,0.005,0,0,-
 release_15af391,2026-12-22,15af391,signoff,0.356,0.000,0.017,0,0,712651
 grade125_15af391,2026-12-22,15af391,signoff,0.168,0.000,0.012,0,0,715314
 release_eco_759401a,2026-12-22,759401a,signoff,0.381,0.000,0.050,0,0,715302
+compact_759401a,2026-12-22,759401a,signoff,0.018,0.000,0.050,0,0,751267

@@ -22,10 +22,10 @@ commit     what ran                                        result
 c9b8fac    the same clone, brought to c9b8fac (those two   ECO: SIGNOFF PASS (30), every own check
            rows removed), ``make signoff-eco`` again:      passing
            sign-off only, 54 minutes
-759401a    ``make signoff-compact`` beside it, empty       derivative: its sign-off was still running
-           build folders, 6 threads; the clone went to     when this record was written
-           c9b8fac during its views (only the ECO's
-           pending rows changed)
+759401a    ``make signoff-compact`` beside it, empty       derivative: SIGNOFF PASS (30); own checks
+           build folders, 6 threads; the clone went to     ``check_floorplan`` and ``clock_report``
+           c9b8fac during its views (only the ECO's        fail as at baa9754; ``make
+           pending rows changed)                           handoff-compact`` then wrote its views
 c9b8fac    ``make handoff`` with the grade's build folder  views of the three designs gathered; the
            copied in                                       equivalence proof passed (equiv, rtl,
                                                            frozen)
@@ -118,8 +118,23 @@ IR drop                                0.042%               0.043%              
 DRC, LVS                               0, pass              0, pass              0, pass
 =====================================  ===================  ===================  ===================
 
+The derivative
+--------------
+
+The derivative's flow repeated its final database of baa9754 (the ECO stage started from setup
++0.051 ns and hold +0.133 / +0.005 ns, as then). Its ECO stage, now with 759401a's script, moved all 9
+new cells that had a pin at a clock wire (``pass 1: 9 new cells with a pin at a clock wire, 9 moved``),
+and its written layout had no violation. Sign-off passed 30 checks at setup +0.018 ns and hold
++0.138 / +0.050 ns, die 2,737,102 um2; its wire length came out 40 um shorter than at baa9754
+(2,891,876 um). Two own checks fail as before and stay in ``signoff/pending``::
+
+    FAIL utilization 68.7%, target 66% +- 2%
+    clk_core     4523     14   2.349   2.606   2.972   0.622  u_threshold_unit/total[59]_reg/CLK
+    clk_ctrl mean latency -0.567 ns from clk_core
+
 Not run
 -------
 
 - No single clean-checkout ``make signoff`` of all four designs was made; the runs above share the base's
   stages as the stamps show.
+- The ECO's mend of a short on the way to a base pin did not run, since no such short came up.

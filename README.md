@@ -198,24 +198,25 @@ Three floorplans were tried ([runs/compact_floorplan.rst](runs/compact_floorplan
 [runs/compact_route.rst](runs/compact_route.rst)). The third builds a clock tree per region, starts the
 global-route stage's SRAM delay cells past the halo and repairs hold there on the routes' parasitics
 read back from a file. Its input port buffers are fixed in place and at their size from the clock tree
-on. With the mended RTL it now runs through detailed routing (no violation), post-route repair (no
-antenna net left, port nets within reach) and its final stage, at +0.051 ns of setup and +0.005 ns of
-hold in the flow's own timing. Its ECO stage, with the cell that covered a clock wire moved, ended with
-no violation in its written layout and 0.20% of instances changed. Sign-off of that layout (in a build
-folder of its own at baa9754, not from a clean checkout) passed 30 checks, among them DRC, LVS, routing,
-slack (+0.018 ns setup, +0.050 ns hold) and the die-area goal (2.737 mm2). Its record check failed
-because `runs/signoff.csv` had no rows for it yet. Two own checks fail and stand in
-[signoff/pending](signoff/pending): utilization on the final database is 68.7% against the derivative's
-66% +- 2%, and `clk_core` skew is 0.622 ns (limit 0.6) with `clk_ctrl` 0.567 ns early on `clk_core`
-(limit 0.3). A second sign-off of the same layout with `--record` printed SIGNOFF PASS (30 checks) and
-wrote the derivative's rows of `runs/signoff.csv`. With two own checks failing, the derivative is not
-signed off and has no column in the targets below.
+on. With the mended RTL it runs through detailed routing, post-route repair, its final stage and its
+ECO stage. In a clean clone of 759401a, `make signoff-compact SIGNOFF_ARGS=--record` built it from
+empty build folders at 6 threads, and its sign-off printed SIGNOFF PASS (30 checks): DRC, LVS, routing,
+setup +0.018 ns, hold +0.138 / +0.050 ns (slow / fast), 33,296 logic cells, 90.9 mW, and the die-area
+goal (2.737 mm2); `make handoff-compact` then wrote its views
+([runs/signoff_clean_759401a.rst](runs/signoff_clean_759401a.rst)). Its flow repeated the final
+database of the earlier run at baa9754. Two own checks fail, as they did then, and stand in
+[signoff/pending](signoff/pending): utilization on the final database is 68.7% against the
+derivative's 66% +- 2%, and `clk_core` skew is 0.622 ns (limit 0.6) with `clk_ctrl` 0.567 ns early on
+`clk_core` (limit 0.3). The trees grew after the clock-tree stage's balance, which is not repeated
+after routing. With two own checks failing, the derivative is not signed off and has no column in the
+targets below. Its clock latency is in the integration notes.
 
 `make signoff` builds it beside the released designs with `-k`, so that its failure leaves them to
-finish, and then fails as a whole while the derivative's flow stops. `make test` carries it through
-global placement and its early sign-off, which passes. Open are the two own checks, the clock latency for the integration notes, and a run of record of all four designs for release 1.2.
+finish, and then fails as a whole on the derivative's own checks. `make test` carries it through
+global placement and its early sign-off, which passes. Open are the two own checks and a run of
+record of all four designs for release 1.2.
 
-![final GDS of sat_engine_compact at commit baa9754 (build folder of its own, not signed off)](runs/sat_engine_compact_layout.png)
+![final GDS of sat_engine_compact at commit 759401a (clean clone; two own checks fail, so not signed off)](runs/sat_engine_compact_layout.png)
 
 ## Targets
 
