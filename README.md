@@ -26,7 +26,8 @@ the locked limits, with per-design targets of `make signoff` and `SIGNOFF_ARGS=-
 - In a clone of 15af391, `make signoff-base` and `make signoff-grade` built the base and the grade
   from an empty build folder at 8 threads each. Both printed SIGNOFF PASS (29 checks) with every own
   check passing, and every figure of `runs/signoff.csv` came out equal to the earlier runs' (the base's
-  of 2b8254f, the grade's of eeb8b6e), so both layouts repeat from the committed files.
+  of 2b8254f, the grade's of eeb8b6e): as far as those figures show, both layouts repeat from the
+  committed files.
 - In a clone of 759401a, with that base's build folder copied in, `make signoff-eco` built the ECO
   revision in two rounds and signed it off. Its layout has no short and no open; sign-off failed only
   on the two rows of [signoff/pending](signoff/pending) that had held the shorts of earlier runs, with
@@ -34,8 +35,9 @@ the locked limits, with per-design targets of `make signoff` and `SIGNOFF_ARGS=-
   SIGNOFF PASS (30 checks), with every own check passing, the frozen layout check among them.
 - The ECO script of 759401a moves a new cell with a pin at a clock wire to a row nearby when its own
   row has no free spot, and, where the check of the written layout finds a short on the way to a pin of
-  the base, moves that net's new cells beyond the pin. In the run above the first rule moved 13 cells
-  and the written layout had no short on a clock net, so the second rule did not run.
+  the base, moves that net's new cells beyond the pin. In the run above 13 new cells with a pin at a
+  clock wire were moved, along their row or to a row nearby, and the written layout had no short on a
+  clock net, so the second rule did not run.
 - `make handoff` then gathered the three designs' views in the clone of c9b8fac, with the grade's
   build folder copied in, and its equivalence proof of the ECO revision passed (equiv, rtl, frozen).
 - CI (`.ci/run`) of c9b8fac passed in a clean clone, in 26 minutes beside these runs.
