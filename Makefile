@@ -73,9 +73,27 @@ mutant-proofs:
 mutant-scan-check:
 	$(PYTHON) scripts/mutant_scan_check.py --work build/mutant_scan_check --threads 4
 
+# the GDS antenna check (scripts/check_gds_antenna.py) on three small layouts: it must fail the bare and the late
+# diode and pass the guarded one
+.PHONY: gds-antenna-selftest
+GDS_ANTENNA_SELFTEST := build/gds_antenna_selftest
+gds-antenna-selftest:
+	@rm -rf $(GDS_ANTENNA_SELFTEST) && mkdir -p $(GDS_ANTENNA_SELFTEST)
+	$(PYTHON_EXE) scripts/antenna_test_layouts.py --out $(GDS_ANTENNA_SELFTEST)
+	@status=0; for case in bare late guarded; do \
+	  if timeout 600 $(PYTHON) scripts/check_gds_antenna.py --gds $(GDS_ANTENNA_SELFTEST)/$$case.gds --top antenna_test \
+	    --work $(GDS_ANTENNA_SELFTEST)/$$case --report $(GDS_ANTENNA_SELFTEST)/$$case.txt --threads 2 \
+	    > $(GDS_ANTENNA_SELFTEST)/$$case.log 2>&1; then result=pass; else result=fail; fi; \
+	  if [ $$case = guarded ]; then expected=pass; else expected=fail; fi; \
+	  if [ $$result = fail ] && ! grep -q '^at .*Ant.b_Metal2.*ratio 589 at Ant.b_Metal2' $(GDS_ANTENNA_SELFTEST)/$$case.txt; then \
+	    result="fail without the plate's Metal2 item"; fi; \
+	  echo "gds-antenna-selftest: $$case $$result (expected $$expected)"; \
+	  if [ "$$result" != $$expected ]; then status=1; tail -5 $(GDS_ANTENNA_SELFTEST)/$$case.log; fi; \
+	done; exit $$status
+
 # the test command of CI
-test: model-test rtl-checks rtl-checks-125 histogram-equivalence mutant-proofs ci-flow early ci-flow-125 early-125 \
-  ci-flow-compact early-compact
+test: model-test gds-antenna-selftest rtl-checks rtl-checks-125 histogram-equivalence mutant-proofs ci-flow early \
+  ci-flow-125 early-125 ci-flow-compact early-compact
 
 clean:
 	rm -rf build/sat_engine build/sat_engine_125 build/sat_engine_compact_flow build/sat_engine_compact build/signoff

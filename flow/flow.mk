@@ -359,7 +359,10 @@ views: $(RESULTS)/views/views.done
 # a line in own_checks.txt. Every check runs; the revision's status file holds 0 only if all passed.
 # $(call revision_signoff,CONFIG,RESULTS,SIGNOFF OUT,FUNC SDC,THREADS,EXTRA CHECKS)
 OWN_CHECKS = scan_shift_sim four_state_sim check_floorplan clock_report hold_share reset_clear_timing \
-  spef_compare lef_antenna model_correlation
+  spef_compare lef_antenna model_correlation gds_antenna
+# The GDS antenna deck takes over half an hour on a revision's GDS, at GDS_ANTENNA_THREADS
+GDS_ANTENNA_THREADS ?= 4
+GDS_ANTENNA_TIMEOUT ?= 5400
 SIGNOFF_JOBS ?= 6
 # --record renews the revision's rows of runs/signoff.csv, for the run of record
 SIGNOFF_ARGS ?=
@@ -370,6 +373,7 @@ define revision_signoff
 	tail -3 $$results/logs/signoff.log; \
 	: > $$results/reports/own_checks.txt; \
 	for check in $(OWN_CHECKS) $(6); do \
+	  limit=$(TIMEOUT); \
 	  case $$check in \
 	    scan_shift_sim) command="$(PYTHON) scripts/scan_shift_sim.py --netlist $$results/final.v \
 	      --chains $(RESULTS)/reports/scan_chains.json --work $$results/scan_shift --threads $(5)";; \
@@ -391,10 +395,13 @@ define revision_signoff
 	    model_correlation) command="$(PYTHON) scripts/model_correlation.py --build $$(dirname $$results) \
 	      --revisions $$(basename $$results) --work $$results/model_correlation --threads 2 \
 	      --signoff $$(basename $$results)=$(3) --report $$results/reports/model_correlation.txt";; \
+	    gds_antenna) command="$(OPENROAD_PYTHON) scripts/check_gds_antenna.py --gds $$results/final.gds --top $(DESIGN) \
+	      --db $$results/final.odb --work $$results/gds_antenna --report $$results/reports/gds_antenna.txt \
+	      --threads $(GDS_ANTENNA_THREADS) --timeout $(GDS_ANTENNA_TIMEOUT)"; limit=$$(( $(GDS_ANTENNA_TIMEOUT) + 300 ));; \
 	    *) command="false";; \
 	  esac; \
 	  echo "flow: $$check on $$results"; \
-	  if $(FLOW_ENV) timeout $(TIMEOUT) $$command > $$results/logs/$$check.log 2>&1; then \
+	  if $(FLOW_ENV) timeout $$limit $$command > $$results/logs/$$check.log 2>&1; then \
 	    echo "PASS $$check" >> $$results/reports/own_checks.txt; \
 	  else \
 	    echo "FAIL $$check (see $$results/logs/$$check.log)" >> $$results/reports/own_checks.txt; status=1; \

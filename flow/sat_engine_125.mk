@@ -131,18 +131,24 @@ $(RESULTS)/cts.odb: $(RESULTS)/cts.inputs
 # port delays count from the register nearest the clock's mean at the corner of each check. The delay cells
 # start at the pin itself (SRAM_HOLD_REACH 0 um from the macro).
 SRAM_HOLD_REACH ?= 0
+# Every SRAM input but the tied and clock pins gets an antenna diode (sram_diodes.tcl), SRAM_DIODE_REACH (um)
+# beyond the macro's halo in front of its pin, unless a diode of its net lies within SRAM_DIODE_NEAR (um)
+SRAM_DIODE_REACH ?= 2
+SRAM_DIODE_NEAR ?= 60
+FLOW_VARIABLES += SRAM_DIODE_REACH SRAM_DIODE_NEAR
 HOLD_REPAIR_PARASITICS ?= routes
 FLOW_VARIABLES += SRAM_HOLD_REACH HOLD_REPAIR_PARASITICS
 
 $(RESULTS)/global_route.inputs: $(RESULTS)/cts.odb flow-force
 	@$(STAMP) $@ $(RESULTS)/cts.odb flow/setup.tcl flow/metrics.tcl flow/sat_engine_125/global_route.tcl \
-	  flow/sat_engine_125/port_reference.tcl flow/sat_engine_125/port_buffers.tcl flow/sat_engine_125/hold_cells.tcl $(SDC_FILES) $(KIT_VIEWS) \
+	  flow/sat_engine_125/port_reference.tcl flow/sat_engine_125/port_buffers.tcl flow/sat_engine_125/hold_cells.tcl flow/sat_engine_125/sram_diodes.tcl $(SDC_FILES) $(KIT_VIEWS) \
 	  --var CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) --var "ROUTING_ADJUSTMENTS=$(ROUTING_ADJUSTMENTS)" \
 	  --var "FILL_CELLS=$(FILL_CELLS)" --var HOLD_MARGIN=$(HOLD_MARGIN) --var SETUP_MARGIN=$(SETUP_MARGIN) \
 	  --var FLOW_SDC=$(FLOW_SDC) --var "PLACE_DONT_USE=$(PLACE_DONT_USE)" --var SLEW_MARGIN=$(SLEW_MARGIN) \
 	  --var CAP_MARGIN=$(CAP_MARGIN) --var ANTENNA_MARGIN=$(ANTENNA_MARGIN) --var HOLD_DELAY_CELL=$(HOLD_DELAY_CELL) \
 	  --var SRAM_HOLD_SETUP_ROOM=$(SRAM_HOLD_SETUP_ROOM) --var SRAM_HOLD_REACH=$(SRAM_HOLD_REACH) \
-	  --var HOLD_REPAIR_PARASITICS=$(HOLD_REPAIR_PARASITICS) --var PORT_BUFFERS_FIRM=$(PORT_BUFFERS_FIRM)
+	  --var HOLD_REPAIR_PARASITICS=$(HOLD_REPAIR_PARASITICS) --var PORT_BUFFERS_FIRM=$(PORT_BUFFERS_FIRM) \
+	  --var MACRO_HALO=$(MACRO_HALO) --var SRAM_DIODE_REACH=$(SRAM_DIODE_REACH) --var SRAM_DIODE_NEAR=$(SRAM_DIODE_NEAR)
 
 $(RESULTS)/global_route.odb: $(RESULTS)/global_route.inputs
 	$(call run,global_route,$(OPENROAD_TCL) flow/sat_engine_125/global_route.tcl)
@@ -151,7 +157,7 @@ $(RESULTS)/global_route.odb: $(RESULTS)/global_route.inputs
 # after the extracted parasitics
 $(RESULTS)/post_route.inputs: $(RESULTS)/routed.odb flow-force
 	@$(STAMP) $@ $(RESULTS)/routed.odb flow/setup.tcl flow/metrics.tcl flow/extract.tcl flow/sat_engine_125/post_route.tcl \
-	  flow/sat_engine_125/port_reference.tcl flow/sat_engine_125/port_buffers.tcl flow/sat_engine_125/hold_cells.tcl \
+	  flow/sat_engine_125/port_reference.tcl flow/sat_engine_125/port_buffers.tcl flow/sat_engine_125/hold_cells.tcl flow/sat_engine_125/sram_diodes.tcl \
 	  flow/clock_cells.tcl $(SDC_FILES) \
 	  $(KIT_VIEWS) $(RCX_RULES) --var CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) \
 	  --var "ROUTING_ADJUSTMENTS=$(ROUTING_ADJUSTMENTS)" --var "FILL_CELLS=$(FILL_CELLS)" --var FLOW_SDC=$(FLOW_SDC) \
@@ -161,7 +167,8 @@ $(RESULTS)/post_route.inputs: $(RESULTS)/routed.odb flow-force
 	  --var POST_ROUTE_HOLD_CELL=$(POST_ROUTE_HOLD_CELL) --var POST_ROUTE_SRAM_HOLD_MARGIN=$(POST_ROUTE_SRAM_HOLD_MARGIN) \
 	  --var SRAM_HOLD_SETUP_ROOM=$(SRAM_HOLD_SETUP_ROOM) --var HOLD_DELAY_CELL=$(HOLD_DELAY_CELL) \
 	  --var ANTENNA_MARGIN=$(ANTENNA_MARGIN) --var PORT_NET_REACH=$(PORT_NET_REACH) \
-	  --var SRAM_HOLD_REACH=$(SRAM_HOLD_REACH) --var PORT_BUFFERS_FIRM=$(PORT_BUFFERS_FIRM)
+	  --var SRAM_HOLD_REACH=$(SRAM_HOLD_REACH) --var PORT_BUFFERS_FIRM=$(PORT_BUFFERS_FIRM) \
+	  --var MACRO_HALO=$(MACRO_HALO) --var SRAM_DIODE_REACH=$(SRAM_DIODE_REACH) --var SRAM_DIODE_NEAR=$(SRAM_DIODE_NEAR)
 
 $(RESULTS)/post_route.odb: $(RESULTS)/post_route.inputs
 	$(call run,extract_routed,env EXTRACT_STAGE=routed $(OPENROAD_TCL) flow/extract.tcl)

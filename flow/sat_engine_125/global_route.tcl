@@ -3,6 +3,7 @@ source flow/metrics.tcl
 source flow/sat_engine_125/port_reference.tcl
 source flow/sat_engine_125/port_buffers.tcl
 source flow/sat_engine_125/hold_cells.tcl
+source flow/sat_engine_125/sram_diodes.tcl
 
 set ::clock_tree_built 1
 load_stage cts
@@ -85,6 +86,14 @@ global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+# Diodes at the SRAM inputs (sram_diodes.tcl), once the repairs have settled which net reaches each pin, and
+# their routes
+global_route -start_incremental
+sram_input_diodes global_route
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_sram_diodes.rpt
 
 # Antennas: diodes where the router's estimate comes near the ratio. Jumpers to a higher layer are left out,
 # since detailed routing need not follow them; after the repair with jumpers, the routed database of 26656c1

@@ -3,6 +3,7 @@ source flow/metrics.tcl
 source flow/sat_engine_125/port_reference.tcl
 source flow/sat_engine_125/port_buffers.tcl
 source flow/sat_engine_125/hold_cells.tcl
+source flow/sat_engine_125/sram_diodes.tcl
 
 set ::clock_tree_built 1
 # Each pass starts from the last one's database and extracted parasitics. The SDC waits for the parasitics
@@ -179,6 +180,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "post_route: [expr {[llength [$block getInsts]] - [dict size $before_hold]}] hold cells, $moved moved to their loads"
+
+# A diode at each SRAM input whose net the repair has changed (sram_diodes.tcl)
+sram_input_diodes post_route
 
 # Only new and resized cells are legalized; the rest stay where they were routed
 set locked {}
