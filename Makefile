@@ -73,20 +73,22 @@ mutant-proofs:
 mutant-scan-check:
 	$(PYTHON) scripts/mutant_scan_check.py --work build/mutant_scan_check --threads 4
 
-# the GDS antenna check (scripts/check_gds_antenna.py) on three small layouts: it must fail the bare and the late
-# diode and pass the guarded one
+# the GDS antenna check (scripts/check_gds_antenna.py) on five small layouts (scripts/antenna_test_layouts.py):
+# it must fail the bare plate, the late diode and the plate over the allowance, each with its Metal2 figure,
+# and pass the guarded plate and the one under the allowance
 .PHONY: gds-antenna-selftest
 GDS_ANTENNA_SELFTEST := build/gds_antenna_selftest
+GDS_ANTENNA_CASES := bare:fail:589 late:fail:589 guarded:pass: marginal:pass:210 over:fail:230
 gds-antenna-selftest:
 	@rm -rf $(GDS_ANTENNA_SELFTEST) && mkdir -p $(GDS_ANTENNA_SELFTEST)
 	$(PYTHON_EXE) scripts/antenna_test_layouts.py --out $(GDS_ANTENNA_SELFTEST)
-	@status=0; for case in bare late guarded; do \
+	@status=0; for entry in $(GDS_ANTENNA_CASES); do \
+	  case=$${entry%%:*}; rest=$${entry#*:}; expected=$${rest%%:*}; figure=$${rest#*:}; \
 	  if timeout 600 $(PYTHON) scripts/check_gds_antenna.py --gds $(GDS_ANTENNA_SELFTEST)/$$case.gds --top antenna_test \
 	    --work $(GDS_ANTENNA_SELFTEST)/$$case --report $(GDS_ANTENNA_SELFTEST)/$$case.txt --threads 2 \
 	    > $(GDS_ANTENNA_SELFTEST)/$$case.log 2>&1; then result=pass; else result=fail; fi; \
-	  if [ $$case = guarded ]; then expected=pass; else expected=fail; fi; \
-	  if [ $$result = fail ] && ! grep -q '^at .*Ant.b_Metal2.*ratio 589 at Ant.b_Metal2' $(GDS_ANTENNA_SELFTEST)/$$case.txt; then \
-	    result="fail without the plate's Metal2 item"; fi; \
+	  if [ -n "$$figure" ] && ! grep -q "^[A-Z]* at .*Ant.b_Metal2.*ratio $$figure at Ant.b_Metal2" \
+	    $(GDS_ANTENNA_SELFTEST)/$$case.txt; then result="$$result without a Metal2 item at $$figure"; fi; \
 	  echo "gds-antenna-selftest: $$case $$result (expected $$expected)"; \
 	  if [ "$$result" != $$expected ]; then status=1; tail -5 $(GDS_ANTENNA_SELFTEST)/$$case.log; fi; \
 	done; exit $$status

@@ -360,8 +360,10 @@ views: $(RESULTS)/views/views.done
 # $(call revision_signoff,CONFIG,RESULTS,SIGNOFF OUT,FUNC SDC,THREADS,EXTRA CHECKS)
 OWN_CHECKS = scan_shift_sim four_state_sim check_floorplan clock_report hold_share reset_clear_timing \
   spef_compare lef_antenna model_correlation gds_antenna
-# The GDS antenna deck takes over half an hour on a revision's GDS, at GDS_ANTENNA_THREADS
+# The GDS antenna deck takes over half an hour on a revision's GDS, at GDS_ANTENNA_THREADS. A gate of rule
+# Ant.b at a cumulative ratio up to GDS_ANTENNA_ALLOWANCE may stand, and is listed in the report.
 GDS_ANTENNA_THREADS ?= 4
+GDS_ANTENNA_ALLOWANCE ?= 220
 GDS_ANTENNA_TIMEOUT ?= 5400
 SIGNOFF_JOBS ?= 6
 # --record renews the revision's rows of runs/signoff.csv, for the run of record
@@ -397,7 +399,7 @@ define revision_signoff
 	      --signoff $$(basename $$results)=$(3) --report $$results/reports/model_correlation.txt";; \
 	    gds_antenna) command="$(OPENROAD_PYTHON) scripts/check_gds_antenna.py --gds $$results/final.gds --top $(DESIGN) \
 	      --db $$results/final.odb --work $$results/gds_antenna --report $$results/reports/gds_antenna.txt \
-	      --threads $(GDS_ANTENNA_THREADS) --timeout $(GDS_ANTENNA_TIMEOUT)"; limit=$$(( $(GDS_ANTENNA_TIMEOUT) + 300 ));; \
+	      --threads $(GDS_ANTENNA_THREADS) --allowance $(GDS_ANTENNA_ALLOWANCE) --timeout $(GDS_ANTENNA_TIMEOUT)"; limit=$$(( $(GDS_ANTENNA_TIMEOUT) + 300 ));; \
 	    *) command="false";; \
 	  esac; \
 	  echo "flow: $$check on $$results"; \

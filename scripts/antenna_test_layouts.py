@@ -1,12 +1,15 @@
 """Small layouts on which the GDS antenna check (check_gds_antenna.py) must fail or pass.
 
-Each holds an sg13g2_inv_1 whose input A is joined by Via1 to a Metal2 plate of 142 um2, on a gate of 0.24 um2
-(a ratio of about 590 on Metal2, against the limit of 200):
+Each holds an sg13g2_inv_1 whose input A is joined by Via1 to a Metal2 plate, 1.415 um high, on a gate of
+0.24 um2; the first three have a plate of 142 um2 (a ratio of about 590 on Metal2, against the limit of 200):
   bare     no diode: fails.
   late     an sg13g2_antennanp joined to the plate only through Metal3, so that its diffusion guards the gate
            from Metal3 up and not on Metal1 and Metal2: fails. The kit's own deck passes this one, since it
            counts any diffusion on the net.
   guarded  the same diode joined to the plate by Via1: passes.
+  marginal no diode, with a plate of 50.7 um2 (a ratio of about 210): stands under the allowance of 220, so
+           passes.
+  over     no diode, with a plate of 55.6 um2 (about 230): fails.
 The cells come from the kit's GDS at run time; the layouts are written to --out and never kept.
 """
 
@@ -19,6 +22,9 @@ import klayout.db as kdb
 CELL_GDS = "ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds"
 LAYERS = {"Metal1": (8, 0), "Via1": (19, 0), "Metal2": (10, 0), "Via2": (29, 0), "Metal3": (30, 0)}
 DIODE_X = -50.0
+# West end of the plate (um) in each case; its east end is at 0.62
+PLATE_WEST = {"bare": -100.0, "late": -100.0, "guarded": -100.0, "marginal": -35.2, "over": -38.66}
+CASES = list(PLATE_WEST)
 
 
 def build(kit_gds, case, path):
@@ -38,7 +44,7 @@ def build(kit_gds, case, path):
     top.insert(kdb.DCellInstArray(cells["sg13g2_inv_1"].cell_index(), kdb.DTrans(0, 0)))
     # Via1 on the inverter's pin A (Metal1 0.31 1.52 0.625 1.85 in its LEF) and the Metal2 plate
     box("Via1", 0.38, 1.59, 0.57, 1.78)
-    box("Metal2", -100.0, 1.185, 0.62, 2.6)
+    box("Metal2", PLATE_WEST[case], 1.185, 0.62, 2.6)
     if case in ("late", "guarded"):
         top.insert(kdb.DCellInstArray(cells["sg13g2_antennanp"].cell_index(), kdb.DTrans(kdb.DVector(DIODE_X, 0))))
     if case == "guarded":
@@ -69,7 +75,7 @@ def main():
     if not os.path.isfile(kit_gds):
         sys.exit(f"antenna_test_layouts: no {kit_gds}")
     os.makedirs(args.out, exist_ok=True)
-    for case in ("bare", "late", "guarded"):
+    for case in CASES:
         path = os.path.join(args.out, f"{case}.gds")
         build(kit_gds, case, path)
         print(f"antenna_test_layouts: {path}")
