@@ -92,6 +92,13 @@ ratio of 200, a top-level wire can put only about 33 um2 of metal (about 160 um 
 such a pin before it also joins its driver. A longer wire into a die-to-die pin needs a diode placed
 next to the pin, or must reach the pin on a layer no lower than the one on which it joins its driver.
 
+Inside the block, every design's GDS is checked for antenna ratios with the SRAMs' own metal and gates
+in it, by a stricter copy of the kit's antenna deck that counts a diffusion only from the layer that
+joins it to the gate (``runs/gds_antenna.rst``). In the grade, every SRAM input that is neither tied nor
+a clock pin has a diode just outside the macro's halo. The base and the ECO revision have none there;
+their few figures between 200 and 220 are those that such a strict copy lets stand. A chip that reads the
+block as its abstract sees none of this, and needs no action for it.
+
 No input diode is added in the ECO revision. The base revision has none and is frozen, so the chip
 must protect these pins anyway, and a diode that the chip places just outside a pin protects the gate
 as well as one inside, since the block's own wire on each die-to-die pin is only about 2.8 um2. Diodes

@@ -18,19 +18,19 @@ sat_engine,wire_length_um,2.44068e+06
 sat_engine_125,bench_cycles,41193
 sat_engine_125,bench_latency_cycles,10
 sat_engine_125,bench_pixels_per_cycle,4
-sat_engine_125,cell_area_um2,715314
+sat_engine_125,cell_area_um2,718205
 sat_engine_125,core_area_um2,3.39447e+06
 sat_engine_125,die_area_um2,3.47723e+06
 sat_engine_125,excepted_endpoints,8
 sat_engine_125,exceptions,6
-sat_engine_125,hold_slack_ns,0.012131
+sat_engine_125,hold_slack_ns,0.020072
 sat_engine_125,max_delays_ns,8
 sat_engine_125,period_ns,8
-sat_engine_125,power_mw,99.3271
-sat_engine_125,setup_slack_ns,0.167597
+sat_engine_125,power_mw,99.3767
+sat_engine_125,setup_slack_ns,0.163424
 sat_engine_125,synth_cells,32636
 sat_engine_125,timed_endpoints,28775
-sat_engine_125,wire_length_um,2.50416e+06
+sat_engine_125,wire_length_um,2.50728e+06
 sat_engine_compact,bench_cycles,41193
 sat_engine_compact,bench_latency_cycles,10
 sat_engine_compact,bench_pixels_per_cycle,4

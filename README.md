@@ -15,6 +15,46 @@ ports and registers are in [doc/interface.rst](doc/interface.rst), integration n
 revisions, the grade and the derivative's outline and pins in [doc/integration.rst](doc/integration.rst), and the design review's findings and their
 tests in [doc/design_review.rst](doc/design_review.rst).
 
+## Release 1.1.3
+
+Release 1.1.3 gives the 125 MHz grade a new layout, with an antenna diode at each SRAM input. It also adds
+an own check of antenna ratios in each design's GDS, with the SRAMs' own metal and gates in it
+([runs/gds_antenna.rst](runs/gds_antenna.rst)). The base, the ECO revision and their layouts are those of
+release 1.1.2.
+
+- **The fault.** The grade's layout of release 1.1.2 broke the kit's cumulative antenna rule in its GDS,
+  while sign-off passed it. Line-buffer macro 4's `A_ADDR[6]` net is at a ratio of 230 on Metal4,
+  against the limit of 200. Behind each input pin, the macro's own wire counts toward the ratio: on the
+  line-buffer macro's address pins, the LEF gives up to 70. Sign-off's antenna check runs
+  `check_antennas` on the routed database, where each SRAM is its LEF abstract, and does not see this.
+- **The grade's SRAM input diodes.** `flow/sat_engine_125/sram_diodes.tcl` puts an `sg13g2_antennanp`
+  just outside the halo, in front of every SRAM input that is neither tied nor a clock pin. It runs after
+  global-route repair and again after post-route repair, for the nets that the repair changed. The
+  clean-clone run of c0bb72e added 473 and then 96 diodes. The compact derivative runs the grade's stage
+  scripts, so it has them too.
+- **GDS antenna check.** `scripts/check_gds_antenna.py` runs a stricter copy of the kit's KLayout
+  antenna deck on the final GDS. The copy counts a driver's or diode's diffusion only from the layer
+  whose metal joins it to the gate. The check is written at run time from the kit's deck. A gate whose
+  cumulative metal ratio lies between 200 and 220 stands, since the copy is pessimistic, and the report
+  lists it. Every other item fails.
+  - The check is an own check (`gds_antenna`) of every design's sign-off, and takes about 18 minutes a
+    GDS at 4 threads.
+  - `make gds-antenna-selftest`, in `make test`, runs it on five small layouts. It must fail three of
+    them, one of them a diode that the kit's own deck accepts, and pass two.
+  - On the grade's layout of 7b7a685 it fails on the net above. Sign-off cannot see these ratios, so a
+    row of [signoff/pending](signoff/pending) with the reason `tool:` says so.
+
+The runs, in clean clones beside the locked limits, with `SIGNOFF_ARGS=--record` where sign-off ran:
+
+| commit | what ran | result |
+|---|---|---|
+| 7b7a685 | grade and base to GDS from empty build folders, 8 threads each; the GDS check of c0bb72e (failing at 200) on both | both final databases repeat release 1.1.2's figures. Grade: 6 gates on three SRAM address nets, at 230, 211 and 207. Base: 4 gates on two nets, at 200 (a `sg13g2_buf_1` input) and 202 (histogram macro 2's `A_WEN`) |
+| c0bb72e | `make signoff-grade` from the 7b7a685 clone's CTS database (earlier stamps held), 8 threads | SIGNOFF PASS (29), every own check passing. The GDS check found no item at all |
+| c0bb72e | `make signoff-eco` on the 7b7a685 base (build folder copied in) | SIGNOFF PASS (30), every figure of `runs/signoff.csv` equal to release 1.1.2's. Own checks all pass but `gds_antenna`, which at c0bb72e failed every item at 200 and found the base's two nets |
+| 2223771 | the committed GDS check, on its own, on the base's and the ECO's GDS from the runs above | both pass. On each, 4 gates on the two nets above stand at 200 and 202 |
+
+The grade's figures are in the targets below. The derivative's run of 2223771 is in its section.
+
 ## Release 1.1.2
 
 Release 1.1.2 mends the row index, which changes the netlist, so the base, the ECO revision and the
@@ -169,7 +209,7 @@ in [runs/eco.rst](runs/eco.rst), and the RTL freeze in [runs/rtl_freeze.rst](run
 sat_engine_125 is the 125 MHz grade of the same design: the same function, ports, pins, macros,
 outline and 10-cycle latency, closed with `clk_core` at 8.0 ns under the qualification stepping's
 rules, with the locked limits in `signoff/sat_engine_125.limits.toml`. It was first signed off in
-release 1.1, with new layouts in 1.1.1 and 1.1.2, and its figures are in the last column of the targets below.
+release 1.1, with new layouts in 1.1.1, 1.1.2 and 1.1.3, and its figures are in the last column of the targets below.
 
 Release 1.0's routed base misses 8.0 ns by 0.595 ns, nearly all of it in the histogram's count
 increment ([runs/grade_125_paths.rst](runs/grade_125_paths.rst)). The grade maps its logic against
@@ -181,7 +221,7 @@ and the port buffers at their pins, takes `d2d_ready` off the reset's buffer tre
 CI checks with coverage and mutants. It builds into `build/sat_engine_125/` through
 `flow/sat_engine_125.mk` at 8 threads, and its views name its cell `sat_engine_125`.
 
-![final GDS of sat_engine_125, release 1.1.2 (clean-checkout run of commit eeb8b6e): the same macros, pins and grid as the base](runs/sat_engine_125_layout.png)
+![final GDS of sat_engine_125, release 1.1.3 (clean-clone run of commit c0bb72e): the same macros, pins and grid as the base](runs/sat_engine_125_layout.png)
 
 ## Derivative sat_engine_compact (in progress)
 
@@ -222,9 +262,11 @@ record of all four designs for release 1.2.
 
 ## Targets
 
-The base's and the grade's figures are from the clean-clone runs of 15af391 (equal to those of the runs
-of 2b8254f and eeb8b6e), and the ECO revision's from the sign-off of its layout at 759401a in a clean clone
-of c9b8fac ([runs/signoff_clean_759401a.rst](runs/signoff_clean_759401a.rst)), by sign-off or by the
+The base's figures are from the clean-clone run of 15af391 (equal to those of the run of 2b8254f), and
+the ECO revision's from the sign-off of its layout at 759401a in a clean clone of c9b8fac
+([runs/signoff_clean_759401a.rst](runs/signoff_clean_759401a.rst)); the ECO's sign-off of c0bb72e gave the
+same figures. The grade's figures are from its sign-off in the clean clone of c0bb72e
+([runs/gds_antenna.rst](runs/gds_antenna.rst)). The GDS antenna row is from the runs of release 1.1.3, by sign-off or by the
 project's own scripts in `scripts/`. The limits are the specification's. The ECO's sign-off configuration holds the base's limits with its own
 60 ps of hold uncertainty first, and its SDC sets the 1.0 ns transition limit. The grade's locked limits
 carry both from the start, with the core clock at 125 MHz.
@@ -236,23 +278,24 @@ carry both from the start, with the core clock at 125 MHz.
 | bench on the RTL | all runs pass | pass (16 of 16) | pass (the same RTL) | pass (16 of 16) |
 | bench on the netlists (gatesim) | all pass | pass (24 of 24) | pass (24 of 24) | pass (24 of 24) |
 | RTL coverage | 90% lines and branches | 99.2% lines, 98.8% branches | 99.2%, 98.8% (the same RTL) | 99.2%, 98.8% |
-| mutants caught | 26 of 30; 14 of 20 in control | 27 of 30 (90%); 19 of 20 | 27 of 30 (90%); 19 of 20 | 27 of 30 (90%); 19 of 20 |
+| mutants caught | 26 of 30; 14 of 20 in control | 27 of 30 (90%); 19 of 20 | 27 of 30 (90%); 19 of 20 | 26 of 30 (86.7%); 19 of 20 |
 | size | about 32,000 cells | 33,455 logic cells | 33,455 logic cells | 32,619 |
-| setup, slow corner | WNS >= 0 at 115 MHz (grade 125 MHz) | +0.356 ns | +0.381 ns | +0.168 ns |
-| hold, slow and fast corners | WNS >= 0 (uncertainty 40 ps base, 60 ps ECO and grade) | +0.083 ns slow, +0.017 ns fast | +0.152 ns slow, +0.050 ns fast | +0.089 ns slow, +0.012 ns fast |
+| setup, slow corner | WNS >= 0 at 115 MHz (grade 125 MHz) | +0.356 ns | +0.381 ns | +0.163 ns |
+| hold, slow and fast corners | WNS >= 0 (uncertainty 40 ps base, 60 ps ECO and grade) | +0.083 ns slow, +0.017 ns fast | +0.152 ns slow, +0.050 ns fast | +0.093 ns slow, +0.020 ns fast |
 | max transition, capacitance, fanout | 1.5 ns base, 1.0 ns ECO and grade; Liberty; 8 | pass | pass | pass |
 | antenna | no violation | pass | pass | pass |
-| routing | Metal1 to Metal5, no open or short | pass, 2.44 m | pass, 2.44 m | pass, 2.50 m |
+| antenna in the GDS, SRAMs included (own check) | cumulative ratio 200; 200 to 220 may stand, listed | pass; 2 nets stand, at 200 and 202 | pass; the same 2 nets stand | pass, no item |
+| routing | Metal1 to Metal5, no open or short | pass, 2.44 m | pass, 2.44 m | pass, 2.51 m |
 | DRC, LVS | clean | pass (0 violations), lvs pass | pass (0 violations), lvs pass | pass (0 violations), lvs pass |
-| clock insertion delay, skew | 3.0 ns, 0.6 ns | clk_core 2.065 to 2.498 ns, skew 0.434; clk_ctrl skew 0.156 | clk_core 2.062 to 2.492, skew 0.430; clk_ctrl skew 0.156 | clk_core 2.058 to 2.552, skew 0.494; clk_ctrl skew 0.165 |
-| clk_ctrl balanced to clk_core | within 0.3 ns | -0.032 ns | -0.031 ns | +0.029 ns |
-| reset assertions into the running domain | met through the clear arcs | +1.099 ns setup, +0.704 ns hold | +1.134 ns setup, +0.732 ns hold | +0.909 ns setup, +0.646 ns hold |
-| hold cells | under 8% of cell area | 1.97% | 2.21% | 1.96% |
+| clock insertion delay, skew | 3.0 ns, 0.6 ns | clk_core 2.065 to 2.498 ns, skew 0.434; clk_ctrl skew 0.156 | clk_core 2.062 to 2.492, skew 0.430; clk_ctrl skew 0.156 | clk_core 2.065 to 2.495, skew 0.431; clk_ctrl skew 0.169 |
+| clk_ctrl balanced to clk_core | within 0.3 ns | -0.032 ns | -0.031 ns | +0.027 ns |
+| reset assertions into the running domain | met through the clear arcs | +1.099 ns setup, +0.704 ns hold | +1.134 ns setup, +0.732 ns hold | +0.852 ns setup, +0.637 ns hold |
+| hold cells | under 8% of cell area | 1.97% | 2.21% | 1.95% |
 | outline | 1.6:1, frozen at 2,358.72 x 1,474.20 um | as frozen, pass | as frozen, pass (frozen check pass) | as frozen, pass |
-| utilization | 52% | 52.8% | 52.9% | 52.9% |
+| utilization | 52% | 52.8% | 52.9% | 53.0% |
 | constraints | sdc, constrained, exceptions | pass | pass | pass |
-| power | figure only | 91.2 mW on the workload run | 91.2 mW | 99.3 mW |
-| static IR drop | 3% per rail | 0.042% | 0.043% | 0.059% |
+| power | figure only | 91.2 mW on the workload run | 91.2 mW | 99.4 mW |
+| static IR drop | 3% per rail | 0.042% | 0.043% | 0.056% |
 | scan shift, every chain | pattern through | pass, 12 chains, final netlist | pass, 12 chains | pass, 12 chains |
 | four-state simulation | no unknown control output | pass (synthesized netlist) | pass (the same netlist) | pass (synthesized netlist) |
 | structure | no undriven net | pass | pass | pass |
@@ -260,7 +303,7 @@ carry both from the start, with the core clock at 125 MHz.
 | ECO equivalence to the base | equiv, rtl, frozen logic | - | equiv pass, rtl pass, frozen pass | - |
 | ECO freeze of the grid, macros and clock wires | TopMetal1, TopVia1; macros, supply and clock wires | - | frozen layers pass; own check pass (10 macros, 68,463 supply shapes, 1,381 clock nets) | - |
 | hand-off SDC against the mode's own | every port within 1 ps, each mode and corner | pass | pass | pass |
-| models against flat timing | worst five paths within 5 ps | pass, within 1.7 ps | pass, within 1.7 ps | pass, within 3.3 ps for buf_1, buf_4 and buf_16 drivers |
+| models against flat timing | worst five paths within 5 ps | pass, within 1.7 ps | pass, within 1.7 ps | pass, within 3.2 ps for buf_1, buf_4 and buf_16 drivers |
 | delivered SPEF | equal to sign-off's | pass | pass | pass |
 | antenna data in the LEF | every signal pin | pass, 248 pins | pass, 248 pins | pass, 248 pins |
 | hand-off views under the design's cell name | renamed view equal but for the name | pass (sat_engine, 13 views) | pass (sat_engine, 13 views) | pass (sat_engine_125, 13 views) |
@@ -272,15 +315,22 @@ index into a packed array member of a packed structure, in the register file); t
 netlist's logic as it is, which its equivalence proof shows. Each script of the project's own was seen
 to fail once on a bad input; the run records say how.
 
-Nothing of the three released designs is open in sign-off. What is known and left as it is:
+Nothing of the three released designs is open in sign-off. Sign-off's antenna check cannot see the
+SRAMs' own wire, so [signoff/pending](signoff/pending) holds a `tool:` row for it, and the own check
+`gds_antenna` stands in. What is known and left as it is:
+
+- In the base and the ECO revision, two nets stand under the GDS check's allowance: a `sg13g2_buf_1`
+  input at a ratio of 200 and histogram macro 2's `A_WEN` at 202 on Metal4. Neither layout has the
+  grade's SRAM input diodes, since both are release 1.1.2's.
 
 - The grade's post-route repair session times the nets it creates on placement estimates until they are
   routed. In release 1.1.1's run, on the two die-to-die registers where it placed a delay cell, it read
   hold 69 and 72 ps above sign-off, while on the paths it left alone it was within 1.1 ps
-  ([runs/grade_125_ports.rst](runs/grade_125_ports.rst)). This was not measured again on 1.1.2's layout.
+  ([runs/grade_125_ports.rst](runs/grade_125_ports.rst)). This was not measured again on the layouts of
+  1.1.2 and 1.1.3.
 - The mutant figure of a design moves by one between runs (27 or 26 of 30) when sign-off's proof of
-  mutant 4 does not finish under load. All three counted 27 in the runs above; the ECO revision's first
-  sign-off of the same layout, beside the derivative's flow, counted 26.
+  mutant 4 does not finish under load. The base and the ECO revision counted 27 in release 1.1.2's
+  runs, and the grade 26 in its sign-off of c0bb72e, which ran beside three other runs.
 - The delivered netlist `final.v` leaves out the clock tree's and the antenna repair's diode cells that
   the SPEF names (291 and 228 on release 1.0.1's base; 512 `sg13g2_antennanp` cells in the final DEF
   of 1.1.2's base in the 15af391 run, none of them in its `final.v`), so a chip's STA on netlist and
@@ -301,7 +351,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model's unit tests, `signoff run signoff/sat_engine.toml --only lock,design,bench,coverage,mutants`,
+It runs the model's unit tests, the GDS antenna check's self-test on five small layouts
+(`make gds-antenna-selftest`, [runs/gds_antenna.rst](runs/gds_antenna.rst)),
+`signoff run signoff/sat_engine.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement with its checks (`make ci-flow`: unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies, then
 `scripts/check_floorplan.py`), and `signoff run --early` on the placed database. It does the same for
@@ -357,7 +409,7 @@ grid changes. `build/` may be a link to a cache folder; nothing under it is comm
 | constraints/ | SDC by mode (func, shift) and by clock and interface; `flow.sdc` for the layout flow; `constraints/sat_engine_125/` for the grade, `constraints/sat_engine_compact/` for the derivative |
 | flow/ | synthesis, floorplan, macro and pin placement, power grid, placement, scan, clock tree, routing, post-route repair, GDS, view, hand-off SDC and antenna scripts; `sat_engine_125.mk` and `flow/sat_engine_125/` for the grade, `sat_engine_compact.mk` for the derivative |
 | eco/ | the ECO script, its make rules and the qualification stepping's constraints |
-| scripts/ | the project's own checks (floorplan, scan shift, four-state simulation, clock tree, hold-cell share, reset timing through clear arcs, SPEF against sign-off's, LEF antenna data, model correlation, the ECO's macros, grid and clock wires), the digests of release 1.0.1's base (run at b6d65a8, outside the build), port hold against sign-off's (`port_hold_compare.py`), the mutant proofs, the ECO's starting figures and equivalence proof, the GDS and congestion pictures, the derivative's global-route analysis session and the generator of sign-off's power feed points |
+| scripts/ | the project's own checks (floorplan, scan shift, four-state simulation, clock tree, hold-cell share, reset timing through clear arcs, SPEF against sign-off's, LEF antenna data, antenna ratios in the GDS with its small test layouts, model correlation, the ECO's macros, grid and clock wires), the digests of release 1.0.1's base (run at b6d65a8, outside the build), port hold against sign-off's (`port_hold_compare.py`), the mutant proofs, the ECO's starting figures and equivalence proof, the GDS and congestion pictures, the derivative's global-route analysis session and the generator of sign-off's power feed points |
 | signoff/ | sign-off configurations of both revisions, the grade and the derivative, locked limits and the pending list |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run table, run records and layout pictures |
