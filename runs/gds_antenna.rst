@@ -127,3 +127,16 @@ on the base's build folder from the 7b7a685 clone. It printed SIGNOFF PASS (30 c
 check of 2223771, with the allowance, then ran on its own on the base's and the ECO's GDS, with the
 command of the own check (``--threads 4 --allowance 220``). Both pass, each with the same 4 gates
 standing at 200 and 202. Neither layout has SRAM input diodes.
+
+Run of 2223771: the compact derivative
+--------------------------------------
+
+The derivative runs the grade's stage scripts, so its layout has the SRAM input diodes as well. In a
+clean clone of 2223771, ``make signoff-compact SIGNOFF_ARGS=--record`` built it from empty build folders,
+at 6 threads. The global-route stage added 475 diodes and the post-route stage 129, and
+``check_antennas`` found no net over the ratio at the end. Sign-off printed SIGNOFF PASS (30 checks):
+setup +0.272 ns, hold +0.161 / +0.050 ns, 33,296 logic cells, 90.9 mW. The GDS check of its final GDS,
+run on its own with the own check's command while the sign-off ran, found no item (0 gates).
+
+Two own checks fail, as at 759401a: utilization is 68.8% (target 66% +- 2%), and ``clk_ctrl`` is 0.578
+ns early on ``clk_core`` (limit 0.3). ``clk_core`` skew is 0.599 ns, within its 0.6 ns.

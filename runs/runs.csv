@@ -83,3 +83,4 @@ grade125_15af391,2026-12-22,15af391,signoff,0.168,0.000,0.012,0,0,715314
 release_eco_759401a,2026-12-22,759401a,signoff,0.381,0.000,0.050,0,0,715302
 compact_759401a,2026-12-22,759401a,signoff,0.018,0.000,0.050,0,0,751267
 grade125_c0bb72e,2026-12-23,c0bb72e,signoff,0.163,0.000,0.020,0,0,718205
+compact_2223771,2026-12-23,2223771,signoff,0.272,0.000,0.050,0,0,754195

@@ -34,7 +34,7 @@ sat_engine_125,wire_length_um,2.50728e+06
 sat_engine_compact,bench_cycles,41193
 sat_engine_compact,bench_latency_cycles,10
 sat_engine_compact,bench_pixels_per_cycle,4
-sat_engine_compact,cell_area_um2,751267
+sat_engine_compact,cell_area_um2,754195
 sat_engine_compact,core_area_um2,2.66567e+06
 sat_engine_compact,die_area_um2,2.7371e+06
 sat_engine_compact,excepted_endpoints,8
@@ -42,11 +42,11 @@ sat_engine_compact,exceptions,6
 sat_engine_compact,hold_slack_ns,0.050303
 sat_engine_compact,max_delays_ns,8.696
 sat_engine_compact,period_ns,8.696
-sat_engine_compact,power_mw,90.8921
-sat_engine_compact,setup_slack_ns,0.018259
+sat_engine_compact,power_mw,90.9209
+sat_engine_compact,setup_slack_ns,0.271511
 sat_engine_compact,synth_cells,33313
 sat_engine_compact,timed_endpoints,28775
-sat_engine_compact,wire_length_um,2.89188e+06
+sat_engine_compact,wire_length_um,2.88693e+06
 sat_engine_eco,bench_cycles,41193
 sat_engine_eco,bench_latency_cycles,10
 sat_engine_eco,bench_pixels_per_cycle,4

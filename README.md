@@ -54,6 +54,7 @@ The runs, in clean clones beside the locked limits, with `SIGNOFF_ARGS=--record`
 | 2223771 | the committed GDS check, on its own, on the base's and the ECO's GDS from the runs above | both pass. On each, 4 gates on the two nets above stand at 200 and 202 |
 
 The grade's figures are in the targets below. The derivative's run of 2223771 is in its section.
+`.ci/run` of 0d141ec passed in a clean clone in 23 minutes, beside the derivative's sign-off.
 
 ## Release 1.1.2
 
@@ -257,6 +258,19 @@ targets below. Its clock latency is in the integration notes.
 finish, and then fails as a whole on the derivative's own checks. `make test` carries it through
 global placement and its early sign-off, which passes. Open are the two own checks and a run of
 record of all four designs for release 1.2.
+
+The derivative runs the grade's stage scripts, so release 1.1.3's SRAM input diodes changed its layout
+too. In a clean clone of 2223771, `make signoff-compact SIGNOFF_ARGS=--record` built it again from empty
+build folders at 6 threads ([runs/gds_antenna.rst](runs/gds_antenna.rst)). Its flow added 475 and then
+129 SRAM input diodes. Sign-off printed SIGNOFF PASS (30 checks): setup +0.272 ns, hold +0.161 / +0.050
+ns, 33,296 logic cells, 90.9 mW and 2.737 mm2. The GDS antenna check, run on its own with the own check's
+command while the sign-off ran, found no item. The same two own checks fail:
+
+- utilization is 68.8%, against 66% +- 2%;
+- `clk_ctrl` is 0.578 ns early on `clk_core` (limit 0.3).
+
+`clk_core` skew is now 0.599 ns, within its 0.6 ns, so that part of the clock row passes. The derivative
+is still not signed off. Its layout picture below is the one of 759401a.
 
 ![final GDS of sat_engine_compact at commit 759401a (clean clone; two own checks fail, so not signed off)](runs/sat_engine_compact_layout.png)
 
